@@ -1,0 +1,347 @@
+Sungazer-DPD specification
+==========================
+
+Sungazer-DPD is the predistortion actuator of an eight-channel transmitter.
+It takes one complex sample per channel in every cycle of the 1228.8 MHz
+main clock and returns one predistorted sample per channel in every cycle,
+a fixed 20 cycles later.
+Each sample selects one of 32 magnitude regions, the region's affine
+coefficient set is blended toward the next region's near the region's top,
+and a three-tap complex filter applies the result.
+
+The design has two levels.
+``dpd_channel`` is one transmit channel, hardened once and placed eight times.
+``dpd_top`` holds the eight copies (``u_channel0`` to ``u_channel7``), the
+register port, the coefficient write-link source, the page-swap sequencer,
+the peak monitors and the pipeline stations on the south edge.
+Ports and registers are given in the interface specification, which is
+the companion of this document.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - where
+   * - ``clk``
+     - 813.80 ps (1228.8 MHz, ten times the 122.88 MHz sample base)
+     - both levels; the only clock inside a partition
+   * - ``reg_clk``
+     - 4.0 ns (250 MHz), asynchronous to ``clk``
+     - top only
+
+The functional mode ``func`` runs both clocks at their rates.
+The scan shift mode ``shift`` runs both at 5.0 ns with ``scan_enable`` high.
+
+Number formats
+--------------
+
+We use two's complement for every signed field.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - input and output sample, I and Q
+     - signed 16 bits
+   * - magnitude ``m``
+     - unsigned 24 bits, ``m = a*a + b*b`` with ``a = I[15:4]`` and
+       ``b = Q[15:4]`` taken as signed 12-bit numbers (``m`` is at most 2^23)
+   * - threshold ``T[p][k]``
+     - unsigned 24 bits, same scale as ``m``
+   * - tap ``c`` (real and imaginary part)
+     - signed 12 bits, 10 fraction bits (1024 is 1.0)
+   * - offset ``o`` (real and imaginary part)
+     - signed 16 bits, output units
+   * - blend start ``s``
+     - unsigned 12 bits, compared with ``m[23:12]`` (``s * 4096`` in units of ``m``)
+   * - blend scale ``g``
+     - unsigned 12 bits, weight slope of ``g / 2^18`` per unit of ``m``
+   * - blend weight ``w``
+     - unsigned 6 bits, 0 to 63, in units of 1/64
+
+The binary point of the blend start and scale lets a blend zone start
+anywhere in the full magnitude range.
+With ``g = 1`` the weight climbs from 0 to 63 over 2^24 magnitude units,
+and with ``g = 4095`` over about 4,000 units.
+
+Coefficient set
+~~~~~~~~~~~~~~~
+
+A region's set is 128 bits.
+It is stored as two 64-bit words, half 0 holding bits 63 to 0 and half 1
+holding bits 127 to 64.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 11:0
+     - ``c0`` real
+   * - 23:12
+     - ``c0`` imaginary
+   * - 35:24
+     - ``c1`` real
+   * - 47:36
+     - ``c1`` imaginary
+   * - 59:48
+     - ``c2`` real
+   * - 71:60
+     - ``c2`` imaginary
+   * - 87:72
+     - ``o`` real
+   * - 103:88
+     - ``o`` imaginary
+   * - 115:104
+     - blend start ``s``
+   * - 127:116
+     - blend scale ``g``
+
+The layout does not depend on the tap count.
+With two taps (``TAPS = 2``) bits 71 to 48 are stored and ignored.
+
+Datapath
+--------
+
+The partition works on the sample stream ``x[n]`` of the cycles in which
+its clock runs.
+``x[n]`` is the input sample when ``in_valid`` is high and zero when it is low,
+so a cycle without a valid sample enters the filter history as a zero sample
+and advances it.
+Samples before the last main reset, and before the last channel enable, are zero.
+The page ``p`` of a sample is ``in_page`` in its cycle.
+
+Region select
+~~~~~~~~~~~~~
+
+The region ``r`` of a sample is the lowest ``k`` (0 to 30) for which
+``m < T[p][k]``, or 31 when there is none.
+With thresholds that rise with ``k``, region ``r`` covers
+``T[p][r-1] <= m < T[p][r]``.
+Software must load thresholds in non-decreasing order.
+Other orders give the region defined above, which is of no practical use.
+
+Blend
+~~~~~
+
+``C`` is the set of region ``r`` and ``N`` the set of region ``r+1``, both of page ``p``.
+The weight comes from ``C``'s start and scale:
+
+- ``w = 0`` when ``r = 31`` or ``m < s * 4096``;
+- otherwise ``w = min(63, ((m - s * 4096) * g) >> 18)``.
+
+Each tap part and offset part ``f`` is blended as
+``f' = C.f + ((w * (N.f - C.f)) >>> 6)``, where ``>>>`` is an arithmetic
+shift (rounding toward minus infinity).
+``f'`` lies between ``C.f`` and ``N.f``, so it keeps its width.
+Start and scale are not blended.
+Note that a sample just below ``T[p][r]`` uses at most 63/64 of the way to
+``N``, so a step of ``(N.f - C.f) / 64`` remains at the threshold.
+
+Filter
+~~~~~~
+
+With the blended taps ``c0`` to ``c(TAPS-1)`` and offset ``o`` of sample ``n``:
+
+- ``acc_re = sum_k (ck.re * x[n-k].re - ck.im * x[n-k].im) + o.re * 1024 + 512``
+- ``acc_im = sum_k (ck.re * x[n-k].im + ck.im * x[n-k].re) + o.im * 1024 + 512``
+- ``y.re = sat16(acc_re >>> 10)`` and ``y.im = sat16(acc_im >>> 10)``
+
+``sat16`` clamps to -32768 and 32767.
+The sums are exact (no intermediate rounding), so the result rounds half up.
+Every tap of sample ``n`` comes from sample ``n``'s own blended set.
+
+The output is ``y`` with ``out_valid`` high in the cycle that carries a valid
+input sample, and zero with ``out_valid`` low in every other cycle.
+
+Pipeline
+~~~~~~~~
+
+The partition latency is exactly 16 cycles: a sample on ``in_i`` and ``in_q``
+at a rising edge of ``clk`` appears on ``out_i`` and ``out_q`` after the 16th
+rising edge from it.
+The stages are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - 1
+     - input register: sample (zero unless valid), valid, page
+   * - 2
+     - squares of the upper 12 bits of I and Q
+   * - 3
+     - magnitude sum
+   * - 4
+     - 31 comparisons against the page's thresholds, thermometer register
+   * - 5
+     - region encode and bank addresses; the macros register the address
+   * - 6
+     - read data sorted into current and next set
+   * - 7 to 8
+     - blend weight
+   * - 9 to 10
+     - blended taps and offset
+   * - 11 to 14
+     - complex products and their sum with the offset
+   * - 15
+     - rounding and saturation
+   * - 16
+     - output register
+
+The top adds two station registers on the way in and two on the way out,
+the same on every channel, so the latency from pin to pin is 20 cycles,
+against the specification's limit of 26.
+
+Coefficient storage
+-------------------
+
+A page is a complete region map: 31 thresholds and 32 coefficient sets.
+Each partition holds four pages.
+
+Even regions are in bank 0 and odd regions in bank 1.
+Each bank is two 64x64 two-port macros, ``lo`` for half 0 and ``hi`` for half 1,
+with macro word ``{p, r[4:1]}``.
+Every sample reads region ``r`` and region ``r+1``, which are always in
+opposite banks.
+Bank 1 is read at word ``r[4:1]`` and bank 0 at ``ceil(r/2)``, both decoded
+from the thermometer code so that no adder lies in front of the macros.
+For ``r = 31`` bank 0's word is held at 15, so that nothing carries into the
+page bits, and the weight is zero.
+A registered ``r[0]`` sorts the two sets into current and next.
+
+The thresholds of all four pages are flip-flops (4 x 31 x 24), written
+through clock gates with the word's write enable.
+Thresholds and coefficients of a page therefore change together, on the
+first sample that carries the new page.
+
+Coefficient write link
+----------------------
+
+The link carries 72-bit beats from the top to the partitions, one register
+per hop.
+The chain follows the floorplan: the source drives ``u_channel0``, and the
+order is channel 0, 1, 3, 2, 4, 5, 7, 6.
+A beat therefore reaches the last partition eight cycles after it leaves the source.
+Each partition knows its number from its ``chan_id`` strap.
+The beat format and the word map are in the interface specification.
+
+Every partition has a write pointer.
+An address beat loads the pointer of each partition it addresses.
+A data beat writes the 64-bit payload at the pointer of each partition it
+addresses and then advances that pointer.
+
+Page protection
+~~~~~~~~~~~~~~~
+
+A page is in use while it is active, while it is armed, and for 32 cycles
+after a swap has made it inactive, while samples that carry it may still be
+reading it.
+The top refuses every link write whose word lies in a page in use and
+answers the request with an error.
+This decision is taken in the ``clk`` domain, against the sequencer's own state.
+
+A page may be armed only when the link is empty.
+An arm request waits until the last beat has passed the last partition of
+the chain, so no beat can arrive at any partition after its page has been armed.
+
+As a second guard, each partition drops a data beat whose page equals the
+page of a sample in its stages 1 to 6, which it keeps on the free-running clock,
+and sets its sticky ``write_dropped``.
+In normal use it never sets.
+
+Page swap
+~~~~~~~~~
+
+A swap is armed by a register write and takes effect at the next
+``frame_strobe``.
+The first sample that uses the new page, on every channel, is the one
+presented at the pins in the same cycle as that ``frame_strobe``.
+The page travels to each partition as ``in_page``, through the same
+stations as the samples.
+
+Channel enable
+--------------
+
+Each channel is off, starting, running or draining.
+
+- Off: the partition clock is stopped (``chan_enable`` low), and the outputs are zero with valid low.
+- Starting: ``chan_enable`` is high and the input is still held at zero with valid low, for 4 cycles.
+  The partition clears its valid pipeline and filter history at the first edge of its restarted clock.
+- Running: samples pass.
+- Draining: the input station forces data and valid to zero for 32 cycles,
+  so that the last real sample leaves the output pins, and then the channel is off.
+
+A change of the enable bit is taken in the state that can take it: off to
+starting, running to draining.
+A channel that is starting or draining finishes that state first.
+While a channel is off, its partition still passes link beats on and can be
+written, because the link hop, the write pointer, the threshold pages, the
+write check's page registers and the macros' write clock stay on the
+free-running clock.
+
+Peak monitor
+------------
+
+Each channel's output is watched after the first output station.
+For a valid sample the level is ``max(|I|, |Q|)``, with ``|-32768|`` taken as 32767.
+The peak register holds the highest level since the last clear.
+When a level exceeds the channel's threshold, the channel trips: from that
+sample on, its output data is zero (valid unchanged), ``pa_mute[n]`` rises
+and the sticky alarm bit of the channel is set.
+``alarm`` is high while any alarm bit is set.
+Writing a one to the channel's alarm bit clears the trip, the alarm and the peak.
+
+Resets
+------
+
+Scan flip-flops of the kit have no asynchronous reset, so both resets are
+synchronized in their own domain and used synchronously.
+A synchronous reset needs clock edges, so every clock gate whose flip-flops
+are reset is open while its domain's reset is asserted.
+Clock gates of flip-flops that have no reset (the threshold pages) stay closed.
+
+Main reset (``rst_n``)
+~~~~~~~~~~~~~~~~~~~~~~
+
+It must be held low for at least 16 ``clk`` cycles.
+It resets the main domain: every channel is off, page 0 is active, no page
+is armed or guarded, the link source and every write pointer are cleared,
+trips, alarms and peaks are cleared, peak thresholds return to 32767, and
+each partition's valid pipeline, filter history and ``write_dropped`` are cleared.
+
+Thresholds and coefficients survive a main reset, so every page stays complete
+and page 0 is used again as it was.
+
+A register request that is in progress when the main domain enters reset
+completes with ``reg_error``, and its effect may or may not have taken place.
+A request made while the main domain is in reset waits, and is carried out
+once the domain is out of reset.
+Synchronization leaves a window of three ``reg_clk`` cycles after ``rst_n``
+falls in which a new request may end either way.
+
+Register reset (``reg_rst_n``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+It must be held low for at least 4 ``reg_clk`` cycles.
+It resets only the register port.
+A request in progress is abandoned without an acknowledge, and its effect
+may or may not take place.
+It does not change channel enables, pages, the link, the peak monitors,
+``pa_mute`` or ``alarm``, which are main-domain state or copies of it.
+
+Scan
+----
+
+Both levels are full scan.
+Each partition has two chains (``scan_in[1:0]``, ``scan_out[1:0]``).
+The top adds one chain of ``clk`` flip-flops and one of ``reg_clk`` flip-flops,
+so the die has 18 chains, with ``scan_in[2n+1:2n]`` and ``scan_out[2n+1:2n]``
+on channel ``n`` and chains 16 (``clk``) and 17 (``reg_clk``) in the top.
+The clock gates' test enables are on ``scan_enable``.
