@@ -302,12 +302,18 @@ Bits not listed read as zero and are ignored on write.
      - 0x7FFF
      - [14:0] trip level of channel n; a level above it trips
 
+``PAGE_STATUS`` bits 9:8 and 17:16 keep the last armed page and the last
+previous page while bits 4 and 12 are low.
+Every reset value in the table is set by the main reset.
+
 Rules where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - ``PAGE_ARM`` is refused when a page is already armed (arm against arm),
   and when the page written is the active page.
-  Otherwise it waits until the link is empty, arms the page and completes.
+  Otherwise it waits until the link is empty and the previous page's guard
+  has ended, arms the page and completes.
+  Waiting for the guard keeps a second swap from cutting the first one's guard short.
 - ``LINK_ADDR`` is refused when its word lies in a page in use.
   Otherwise it sends an address beat, sets the target (channel and broadcast)
   for the following data beats, and sets the top's copy of the pointer of

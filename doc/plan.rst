@@ -7,7 +7,7 @@ main clock and returns one predistorted sample per channel in every cycle,
 a fixed 20 cycles later.
 Each sample selects one of 32 magnitude regions, the region's affine
 coefficient set is blended toward the next region's near the region's top,
-and a three-tap complex filter applies the result.
+and a complex filter of two taps (three are allowed) applies the result.
 
 The design has two levels.
 ``dpd_channel`` is one transmit channel, hardened once and placed eight times.
@@ -105,6 +105,12 @@ holding bits 127 to 64.
 The layout does not depend on the tap count.
 With two taps (``TAPS = 2``) bits 71 to 48 are stored and ignored.
 
+The tap count is set by the parameter ``TAPS`` of ``dpd_channel``, 2 or 3.
+We build with ``TAPS = 2``.
+At the first full synthesis the partition came to 40,755 cells with three
+taps and 32,203 with two, against a planned 30,000, so two taps come nearest.
+Throughput stays one sample per cycle.
+
 Datapath
 --------
 
@@ -162,9 +168,9 @@ input sample, and zero with ``out_valid`` low in every other cycle.
 Pipeline
 ~~~~~~~~
 
-The partition latency is exactly 16 cycles: a sample on ``in_i`` and ``in_q``
-at a rising edge of ``clk`` appears on ``out_i`` and ``out_q`` after the 16th
-rising edge from it.
+The partition latency is exactly 16 cycles: a sample captured from ``in_i``
+and ``in_q`` at rising edge k of ``clk`` appears on ``out_i`` and ``out_q``
+after edge k+15, so the path holds 16 registers.
 The stages are:
 
 .. list-table::
@@ -175,7 +181,7 @@ The stages are:
    * - 1
      - input register: sample (zero unless valid), valid, page
    * - 2
-     - squares of the upper 12 bits of I and Q
+     - partial squares of the upper 12 bits of I and Q
    * - 3
      - magnitude sum
    * - 4
@@ -183,13 +189,13 @@ The stages are:
    * - 5
      - region encode and bank addresses; the macros register the address
    * - 6
-     - read data sorted into current and next set
-   * - 7 to 8
-     - blend weight
-   * - 9 to 10
-     - blended taps and offset
-   * - 11 to 14
-     - complex products and their sum with the offset
+     - read data registered at once
+   * - 7 to 9
+     - current and next set sorted, blend weight, field differences
+   * - 10 to 11
+     - blend step and blended taps and offset
+   * - 12 to 14
+     - complex products (three multiplies a tap), partial sums, sum with the offset
    * - 15
      - rounding and saturation
    * - 16
@@ -250,6 +256,7 @@ This decision is taken in the ``clk`` domain, against the sequencer's own state.
 A page may be armed only when the link is empty.
 An arm request waits until the last beat has passed the last partition of
 the chain, so no beat can arrive at any partition after its page has been armed.
+It also waits until the guard of the previous swap has ended.
 
 As a second guard, each partition drops a data beat whose page equals the
 page of a sample in its stages 1 to 6, which it keeps on the free-running clock,
@@ -315,6 +322,10 @@ It resets the main domain: every channel is off, page 0 is active, no page
 is armed or guarded, the link source and every write pointer are cleared,
 trips, alarms and peaks are cleared, peak thresholds return to 32767, and
 each partition's valid pipeline, filter history and ``write_dropped`` are cleared.
+While ``rst_n`` is asserted at a partition, the partition writes nothing and its
+link hop register is cleared, so a beat still in the chain is lost rather than
+written at a cleared pointer.
+The minimum length covers the eight hops of the chain.
 
 Thresholds and coefficients survive a main reset, so every page stays complete
 and page 0 is used again as it was.
@@ -345,3 +356,312 @@ The top adds one chain of ``clk`` flip-flops and one of ``reg_clk`` flip-flops,
 so the die has 18 chains, with ``scan_in[2n+1:2n]`` and ``scan_out[2n+1:2n]``
 on channel ``n`` and chains 16 (``clk``) and 17 (``reg_clk``) in the top.
 The clock gates' test enables are on ``scan_enable``.
+
+Floorplan
+---------
+
+The die is 1.25:1 with its long edge south, the edge that faces the
+front-end tile.
+The eight partitions stand in four columns and two rows, with 12-um
+channels between them.
+Column c holds channel 2c in the front row, against the south strip,
+and channel 2c+1 in the back row, so each column stands over its own
+channels' pins.
+Columns 0 and 2 are placed R0 and columns 1 and 3 MY.
+The clock pins of columns 0 and 1 then face the channel between them,
+and those of columns 2 and 3 face theirs.
+A strip along the south edge holds the pipeline stations and the peak
+monitors.
+A strip along the west edge holds the register port, the link source
+and the page-swap sequencer.
+
+We size the outline from first numbers, before synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - arithmetic
+     - result
+   * - standard cells of a partition
+     - 30,000 x 0.15 um2
+     - 4,500 um2
+   * - macros of a partition
+     - 4 x 8.36 x 28.0 um
+     - 936 um2
+   * - partition area at 52% utilization
+     - (4,500 + 936) / 0.52
+     - 10,450 um2
+   * - partition outline
+     - 80 x 130 um
+     - 10,400 um2
+   * - partition array
+     - (4 x 80 + 3 x 12) by (2 x 130 + 12)
+     - 356 x 272 um
+   * - die
+     - array plus a 24-um west strip and a 32-um south strip
+     - 380 x 304 um, 1.25:1
+
+The partition outline is fixed at RTL freeze from the measured cell area
+at 52% utilization, counted as cells, taps and macros over the core.
+The trial numbers above are replaced then.
+
+Inside the partition
+~~~~~~~~~~~~~~~~~~~~
+
+The samples enter and leave on the south edge of the master, together
+with ``in_page``, ``chan_enable``, ``rst_n``, ``chan_id``,
+``write_dropped`` and the scan pins.
+The clock and link pins sit on the east edge at mid-height.
+
+The four macros stand in a column along the west edge.
+The kit puts their pins on the left edge on M4, so the macros are
+mirrored in the master and their pins face east toward the blend logic.
+Region select and the sample delay line sit near the south edge, close
+to the input pins.
+The filter sits between the blend logic and the output register, which
+lies on the south edge again.
+
+Write-link chain
+~~~~~~~~~~~~~~~~
+
+The chain runs from the link source in the west strip through channels
+0, 1, 3, 2, 4, 5, 7 and 6.
+Every hop but one goes to a neighbour, either along a column or across
+the channel of a pair.
+The hop from 2 to 4 runs from the channel of the west pair to that of
+the east pair, over the front-row partitions of columns 1 and 2, with its
+repeater in the middle channel.
+Consecutive hops share H-tree branches.
+The hops among channels 0 to 3 stay under the second bar of the west
+pair, and those among channels 4 to 7 under the east one, so each of
+them sees only the spread below its second bar.
+Only the hop from 2 to 4 joins the two halves, at the array centre.
+
+Crossing the front row
+~~~~~~~~~~~~~~~~~~~~~~
+
+No feedthrough is built into the master, because a feedthrough built in
+lands in all eight copies.
+The back-row sample buses and the link hops cross the front-row
+partitions on M6 and M7 in the top.
+Their repeaters stand only in the channels and the strips.
+
+Layers
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal layers
+     - power layers
+   * - partition
+     - M1 to M5
+     - M1 and M2 rails, M5 straps
+   * - top
+     - M1 to M7 (H-tree on M6 and M7)
+     - M8 and M9
+
+Clock tree
+----------
+
+The clock pin stands at the middle of the south edge, at the foot of the
+middle channel.
+The H-tree is scripted and runs from that pin to one tap at each
+partition clock pin.
+The trunk runs on M7 up the middle channel to the centre of the partition
+array.
+The first bar runs on M6 along the channel between the rows.
+The second bars run on M7 along the channels between columns 0 and 1 and
+between columns 2 and 3, up to mid-height of the back row and down to
+mid-height of the front row.
+At each end of a second bar, one tap buffer drives each of the two
+partition clock pins across the 12-um channel.
+
+Every buffer stands in a channel at a branch point, or at the pin in the
+south strip.
+The branches are matched in length and in load, and the wires follow a
+double-width, double-spacing rule.
+With the trial floorplan the segments are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - layer
+     - length per branch
+   * - trunk, clock pin to array centre
+     - M7
+     - 168 um
+   * - first bar, centre to channel 0/1 or 2/3
+     - M6
+     - 92 um
+   * - second bar, first bar to a row's mid-height
+     - M7
+     - 71 um
+   * - tap, across the channel to the clock pin
+     - M6
+     - 6 um
+
+The tap-to-tap spread must stay within 15 ps at SS and at FF, which the
+tap report gives for every run.
+
+The top's own flops hang on a separate tree from the clock pin.
+It is balanced to the mean arrival at the partitions' flops, which is the
+tap delay plus the partition's insertion delay from its timing view.
+Insertion to every flop is at most 590 ps and skew at most 100 ps,
+measured flat across both levels.
+
+Partition clock
+~~~~~~~~~~~~~~~
+
+The partition clock splits at its root into two branches.
+
+- The free-running branch clocks the link hop register, the write
+  pointer, the threshold pages, the write check's page registers and the
+  macros' write clocks.
+- The gated branch, behind the channel's clock gate, clocks the datapath
+  and the macros' read clocks.
+
+In both branches the macro clock pins hang on an early branch, ahead of
+the flops that drive the macro inputs, because the macros need 50 ps of
+hold on their inputs at every corner.
+A buffer lead shrinks from SS to FF (a lead of about 60 ps at SS is about
+34 ps at FF), so the lead is sized at FF.
+Hold buffers close what the lead leaves, and they count against the 8%
+bar.
+
+Power
+-----
+
+The partitions use M1 to M5, and their grid ends in M5 straps.
+The top's grid runs on M8 and M9 and is fed from a bump array.
+Via stacks reach down from M8 to the partitions' M5 straps at a landing
+pitch of 21.6 um along each strap, which is 80 rows of 0.27 um.
+The top's M8 straps run in supply and ground pairs, one pair over each
+line of landing points.
+
+The partition's supply pins are drawn only at the landing points.
+The partition's own run therefore counts the drop along its straps
+between landings and everything below them, and the top's run counts
+everything above the landings.
+The 3% static drop is shared as 2% for the top and 1% for a partition.
+
+The landing pitch follows from the partition's share.
+A strap fed at both ends and loaded evenly drops most at mid-span, and
+that drop grows with the square of the span.
+
+.. list-table::
+   :header-rows: 1
+
+   * - span between landings
+     - mid-span drop on the M5 strap
+   * - 40 um
+     - about 1.4% (estimate), more than the partition's 1%
+   * - 20 um
+     - 1.4% / 4, about 0.35%
+   * - 21.6 um (80 rows)
+     - 1.4% x (21.6 / 40)^2, about 0.41%
+
+The rest of the 1% covers the rails and vias between the straps and the
+cells.
+The first and last landings of a partition sit half a pitch from its
+south and north edges, where the free end of a strap drops as much as
+mid-span does.
+The partition height is therefore a whole number of landing pitches, so
+the trial 130 um becomes 129.6 um (480 rows, six pitches).
+
+Each macro counts 2 mW at full rate in power and IR analysis.
+The kit's macro view states more than that at our clock, so the flow
+builds a run-time copy of the view, scaled to 2 mW, from a committed
+script.
+
+Timing budgets
+--------------
+
+Both levels are timed against the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - ``clk`` period
+     - 813.80 ps
+   * - uncertainty
+     - 24 ps setup, 10 ps hold
+   * - on-chip variation
+     - 5% early and late on cells and nets, 10% on the macros
+   * - setup corner
+     - SS, 0.63 V, 100 C
+   * - hold corners
+     - SS and FF
+   * - south-edge ports (``clk``)
+     - 325 ps input delay, 325 ps output delay
+   * - register port, ``pa_mute``, ``alarm`` (``reg_clk``)
+     - 1.8 ns input and output delay
+   * - macro read, clock to output
+     - 218 ps typical + 10% = 240 ps
+   * - insertion delay to every flop
+     - at most 590 ps
+   * - skew
+     - at most 100 ps
+   * - H-tree tap-to-tap spread
+     - within 15 ps at SS and FF
+   * - hold buffers
+     - under 8% of cell area at each level
+   * - SLVT cells
+     - under 35% of cells at each level
+   * - latency, pin to pin
+     - 20 cycles, against a limit of 26
+
+The macros have only a typical view, so their read is derated by 10%.
+The read data is registered at once, passing only the sort into current
+and next set, so more than half the period stays spare on that path.
+
+A link hop takes one cycle, launched and captured in different
+partitions on different branches of the H-tree.
+Hold between neighbours under OCV is expected to need hold buffers in
+the top's part of the hop.
+
+Port budgets count from the mean clock arrival at each level's own
+registers, so the insertion delay does not eat the 325-ps budgets.
+The top's station registers are balanced to the partitions' flops, and
+the integration notes give their mean arrival so that the front-end
+tile's registers can be balanced to it.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The table follows from the top floorplan and the station registers, and
+its trial values are replaced once the top is placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside end
+     - input delay
+     - output delay
+     - status
+   * - ``in_i``, ``in_q``, ``in_valid``, ``in_page``, ``chan_enable``, ``rst_n``
+     - top registers
+     - 400 ps
+     -
+     - trial
+   * - ``out_i``, ``out_q``, ``out_valid``, ``write_dropped``
+     - top registers
+     -
+     - 400 ps
+     - trial
+   * - ``link_in``
+     - link hop register of the previous partition
+     - 350 ps
+     -
+     - trial
+   * - ``link_out``
+     - link hop register of the next partition
+     -
+     - 350 ps
+     - trial
