@@ -1,0 +1,86 @@
+CHANNEL := dpd_channel
+CH := $(BUILD_ROOT)/$(CHANNEL)
+CHANNEL_RTL := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/channel/*.sv))
+CHANNEL_SDC := flow/constraints/dpd_channel.func.sdc
+CHANNEL_COMMON := flow/common/platform.tcl flow/common/session.tcl flow/channel/settings.tcl
+CHANNEL_ENV := DESIGN=$(CHANNEL) BUILD_DIR=$(CH) REPORT_DIR=$(CH)/reports SDC_FILE=$(CHANNEL_SDC)
+
+.PHONY: channel channel-lint channel-synth channel-scan channel-floorplan channel-pdn channel-global-place channel-place \
+  channel-abstract channel-image channel-early channel-early-global clean-channel
+
+channel: channel-place channel-abstract channel-image
+channel-synth: $(CH)/1_synth.odb
+channel-scan: $(CH)/2_scan.odb
+channel-floorplan: $(CH)/3_floorplan.odb
+channel-pdn: $(CH)/4_pdn.odb
+channel-global-place: $(CH)/5_global_place.odb
+channel-place: $(CH)/6_place.odb
+channel-abstract: $(CH)/$(CHANNEL).lef $(CH)/$(CHANNEL)_SS.lib $(CH)/$(CHANNEL)_TT.lib $(CH)/$(CHANNEL)_FF.lib
+channel-image: $(CH)/6_place.png
+
+channel-lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-SPECIFYIGN --top-module $(CHANNEL) flow/common/lint.vlt \
+	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v rtl/macros/*.sv $(CHANNEL_RTL)
+
+channel-early: $(CH)/6_place.odb
+	signoff run signoff/$(CHANNEL).toml --early $(CH)/6_place.odb
+
+channel-early-global: $(CH)/5_global_place.odb
+	signoff run signoff/$(CHANNEL).toml --early $(CH)/5_global_place.odb
+
+clean-channel:
+	rm -rf $(CH)
+
+# SYNTHESIS
+$(eval $(call stamp_rule,$(CH)/stamps/1_synth,$(CHANNEL_RTL) flow/common/synth.tcl flow/common/link.tcl flow/common/platform.tcl,$(CLOCK_PERIOD_PS)))
+
+$(CH)/1_synth.v $(CH)/1_synth.odb &: $(CH)/stamps/1_synth | $(PLATFORM_LIBS)
+	$(call run_stage,$(CH)/logs/1_synth.log,env $(CHANNEL_ENV) RTL_FILES="$(CHANNEL_RTL)" NETLIST=$(CH)/1_synth.v $(YOSYS) flow/common/synth.tcl)
+	$(call run_stage,$(CH)/logs/1_link.log,env $(CHANNEL_ENV) NETLIST=$(CH)/1_synth.v OUTPUT_DB=$(CH)/1_synth.odb $(OPENROAD) flow/common/link.tcl)
+
+# SCAN FLIP-FLOPS
+$(eval $(call stamp_rule,$(CH)/stamps/2_scan,$(CH)/stamps/1_synth flow/channel/scan.tcl $(CHANNEL_COMMON)))
+
+$(CH)/2_scan.odb: $(CH)/stamps/2_scan | $(CH)/1_synth.odb
+	$(call run_stage,$(CH)/logs/2_scan.log,env $(CHANNEL_ENV) INPUT_DB=$(CH)/1_synth.odb OUTPUT_DB=$@ $(OPENROAD) flow/channel/scan.tcl)
+
+# FLOORPLAN
+$(eval $(call stamp_rule,$(CH)/stamps/3_floorplan,$(CH)/stamps/2_scan flow/channel/floorplan.tcl $(CHANNEL_COMMON)))
+
+$(CH)/3_floorplan.odb: $(CH)/stamps/3_floorplan | $(CH)/2_scan.odb
+	$(call run_stage,$(CH)/logs/3_floorplan.log,env $(CHANNEL_ENV) INPUT_DB=$(CH)/2_scan.odb OUTPUT_DB=$@ $(OPENROAD) flow/channel/floorplan.tcl)
+
+# POWER GRID
+$(eval $(call stamp_rule,$(CH)/stamps/4_pdn,$(CH)/stamps/3_floorplan flow/channel/pdn.tcl $(CHANNEL_COMMON)))
+
+$(CH)/4_pdn.odb: $(CH)/stamps/4_pdn | $(CH)/3_floorplan.odb
+	$(call run_stage,$(CH)/logs/4_pdn.log,env $(CHANNEL_ENV) INPUT_DB=$(CH)/3_floorplan.odb OUTPUT_DB=$@ $(OPENROAD) flow/channel/pdn.tcl)
+
+# GLOBAL PLACEMENT
+$(eval $(call stamp_rule,$(CH)/stamps/5_global_place,$(CH)/stamps/4_pdn flow/channel/global_place.tcl flow/channel/stitch.tcl $(CHANNEL_SDC) $(CHANNEL_COMMON)))
+
+$(CH)/5_global_place.odb: $(CH)/stamps/5_global_place | $(CH)/4_pdn.odb
+	$(call run_stage,$(CH)/logs/5_global_place.log,env $(CHANNEL_ENV) INPUT_DB=$(CH)/4_pdn.odb OUTPUT_DB=$@ $(OPENROAD) flow/channel/global_place.tcl)
+
+# REPAIR AND LEGAL PLACEMENT
+$(eval $(call stamp_rule,$(CH)/stamps/6_place,$(CH)/stamps/5_global_place flow/channel/place.tcl $(CHANNEL_SDC) $(CHANNEL_COMMON)))
+
+$(CH)/6_place.odb: $(CH)/stamps/6_place | $(CH)/5_global_place.odb
+	$(call run_stage,$(CH)/logs/6_place.log,env $(CHANNEL_ENV) INPUT_DB=$(CH)/5_global_place.odb OUTPUT_DB=$@ $(OPENROAD) flow/channel/place.tcl)
+
+# LAYOUT PICTURE
+$(eval $(call stamp_rule,$(CH)/stamps/6_place_image,$(CH)/stamps/6_place flow/common/image.tcl flow/common/image.py))
+
+$(CH)/6_place.png: $(CH)/stamps/6_place_image | $(CH)/6_place.odb
+	$(call run_stage,$(CH)/logs/6_place_boxes.log,env INPUT_DB=$(CH)/6_place.odb BOX_FILE=$(CH)/6_place.boxes $(OPENROAD) flow/common/image.tcl)
+	$(call run_stage,$(CH)/logs/6_place_image.log,env BOX_FILE=$(CH)/6_place.boxes IMAGE=$@ klayout -b -r flow/common/image.py)
+
+# ABSTRACT
+# Each corner's timing view comes from a session of its own.
+$(eval $(call stamp_rule,$(CH)/stamps/abstract,$(CH)/stamps/6_place flow/channel/abstract.tcl $(CHANNEL_SDC) $(CHANNEL_COMMON)))
+
+$(CH)/$(CHANNEL).lef: $(CH)/stamps/abstract | $(CH)/6_place.odb
+	$(call run_stage,$(CH)/logs/abstract_lef.log,env $(CHANNEL_ENV) INPUT_DB=$(CH)/6_place.odb VIEW=lef OUTPUT=$@ $(OPENROAD) flow/channel/abstract.tcl)
+
+$(CH)/$(CHANNEL)_%.lib: $(CH)/stamps/abstract | $(CH)/6_place.odb
+	$(call run_stage,$(CH)/logs/abstract_$*.log,env $(CHANNEL_ENV) INPUT_DB=$(CH)/6_place.odb VIEW=$* OUTPUT=$@ $(OPENROAD) flow/channel/abstract.tcl)

@@ -1,0 +1,28 @@
+# FLOORPLAN
+set target_utilization 0.52      ;# cells, taps and macros over the core
+set aspect_ratio 1.625           ;# height over width, about 80 x 130 um
+set landing_pitch 21.6           ;# supply landings of the top's via stacks, and the height quantum
+set width_quantum 0.432          ;# a whole number of sites (0.054) and of M5 tracks (0.048)
+set width_offset 0.216           ;# keeps the M5 tracks on grid in a mirrored copy
+set macro_halo 1.08              ;# keep-out around each register file, four M4 tracks over a row grid
+set hold_strip 5.4               ;# room for hold buffers east of the macro pins
+set hold_strip_density 40        ;# percent
+set tap_distance 25
+
+# PINS
+set south_layer M5
+set east_layer M4
+set pin_length 0.4
+set south_pin_pitch 0.288        ;# six M5 tracks
+set east_pin_pitch 0.768         ;# sixteen M4 tracks, an input and an output bit in each
+
+# POWER GRID
+set strap_pitch 2.7              ;# VDD and VSS straps alternate at this pitch, a VDD strap on the centre line
+set strap_width 0.408
+set strap_clearance 0.1          ;# between a strap and a signal pin
+set landing_length 1.0
+
+# PLACEMENT
+set place_density 0.60
+set layer_adjustment 0.25
+set repair_tns_percent 100

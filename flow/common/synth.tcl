@@ -1,0 +1,53 @@
+yosys -import
+source $::env(FLOW_ROOT)/common/platform.tcl
+
+set design $::env(DESIGN)
+set netlist $::env(NETLIST)
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+
+# READ
+# Hardened blocks come in as black boxes from their slow views (BLOCK_LIBS, at the top)
+set block_libs [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : ""}]
+foreach lib [concat [corner_libs SS] $macro_libs $block_libs] {
+  read_liberty -lib -overwrite $lib
+}
+read_slang --top $design {*}$::env(RTL_FILES)
+hierarchy -check -top $design
+
+# GENERIC SYNTHESIS
+# Fast carry chains and Booth multipliers, no generic ABC pass and no full-adder cells: the kit's FAx1 and
+# HAxp5 are slow at SS, and the final ABC run maps the whole gate netlist for delay.
+synth -flatten -top $design -booth -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -purge
+
+# Flip-flops keep the names of their RTL registers
+yosys rename -wire {t:$_*DFF*}
+
+# FLIP-FLOPS
+set dont_use {}
+foreach pattern $dont_use_cells { lappend dont_use -dont_use $pattern }
+dfflibmap -liberty $flop_lib {*}$dont_use
+opt
+setundef -zero
+
+# CELL MAPPING
+set libs {}
+foreach lib [corner_libs SS] { lappend libs -liberty $lib }
+set constraints $report_dir/abc.constr
+set file [open $constraints w]
+puts $file "set_driving_cell $buffer_cell"
+puts $file "set_load 3.9"
+close $file
+abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$libs {*}$dont_use -constr $constraints -D $::env(CLOCK_PERIOD_PS)
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+
+# CHECK AND WRITE
+tee -o $report_dir/synth_check.txt check -assert -mapped
+set stat_libs {}
+foreach lib [concat [corner_libs SS] $macro_libs $block_libs] { lappend stat_libs -liberty $lib }
+tee -o $report_dir/synth_stat.txt stat {*}$stat_libs
+write_verilog -noattr -noexpr -nohex -nodec $netlist

@@ -1,0 +1,31 @@
+# FLOORPLAN
+set aspect_ratio 1.25            ;# die width over height, long edge south
+set channel_limit 12.0           ;# between partitions
+set landing_pitch 21.6           ;# partition supply landings, so the pitch of the rows' y origins
+set grid_x 0.432                 ;# eight sites and nine M5 tracks
+set grid_y 2.16                  ;# eight rows and 45 M4 tracks
+set core_margin_x 0.864
+set core_margin_y 1.08
+set strip_utilization 0.35       ;# top cells over strip area, with room for repair, the clock trees and hold buffers
+set strip_minimum 5.4
+set partition_halo 1.08          ;# rows kept off each partition edge, for pin access
+set tap_distance 25
+
+# PINS
+set south_layer M5
+set clock_layer M7
+set west_layer M4
+set pin_length 0.4
+
+# POWER GRID
+set rail_width 0.018
+set strip_strap_width 0.12       ;# M5 in strips and channels, fed by M8
+set strip_strap_pitch 5.4
+set mesh_width 1.6               ;# M8 and M9
+set mesh_pitch_x 21.6            ;# M9, each net
+set m8_resistance 8.4e-3         ;# per um at minimum width, from the extraction rules; the platform gives none
+set m9_resistance 8.9e-3
+
+# PLACEMENT
+set place_density 0.45
+set legalize_reach 160           ;# um; the global placer leaves a few cells over partitions, half a row pitch from the rows

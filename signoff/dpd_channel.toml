@@ -1,0 +1,52 @@
+include = "signoff/dpd_channel.limits.toml"
+design = "designs/dpd_channel.json"
+
+[files]
+synth = "build/dpd_channel/1_synth.v"
+odb = "build/dpd_channel/5_place.odb"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/dpd_channel.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/dpd_channel.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+ports = ["scan_in", "scan_out"]
+hold = { scan_enable = 0 }
+stage = "layout"
+reason = "the scan chains are stitched by location after placement, so the RTL leaves scan_in unread and ties scan_out low"
+
+# PORT BUDGETS
+# Counted from the mean clock arrival at the partition's registers. A write-link hop keeps 290 ps inside each
+# partition and 210 ps for the top's wires and the skew between H-tree branches.
+[[timing.port]]
+name = "link_*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Sample buses, valids, pages, controls and scan, to and from the top's station registers
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.350]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
