@@ -363,7 +363,11 @@ Floorplan
 The die is 1.25:1 with its long edge south, the edge that faces the
 front-end tile.
 The eight partitions stand in four columns and two rows, with 12-um
-channels between them.
+channels between the columns.
+The two rows abut.
+A channel between them would have to be a whole number of 21.6-um landing
+pitches to keep the back row's supply landings on the top's strap grid,
+and 21.6 um is more than the 12 um that the requirements allow.
 Column c holds channel 2c in the front row, against the south strip,
 and channel 2c+1 in the back row, so each column stands over its own
 channels' pins.
@@ -405,6 +409,9 @@ We size the outline from first numbers, before synthesis:
 The partition outline is fixed at RTL freeze from the measured cell area
 at 52% utilization, counted as cells, taps and macros over the core.
 The trial numbers above are replaced then.
+The first full synthesis with two taps (run partition-place-2) gave a
+partition of 85.752 x 129.600 um at 51.85% and a die of 385.992 x 309.960 um
+(run top-place-1), with the rows abutting and a 48.6-um south strip.
 
 Inside the partition
 ~~~~~~~~~~~~~~~~~~~~
@@ -472,7 +479,7 @@ The H-tree is scripted and runs from that pin to one tap at each
 partition clock pin.
 The trunk runs on M7 up the middle channel to the centre of the partition
 array.
-The first bar runs on M6 along the channel between the rows.
+The first bar runs on M6 along the boundary between the rows, over the partitions, which leave M6 free.
 The second bars run on M7 along the channels between columns 0 and 1 and
 between columns 2 and 3, up to mid-height of the back row and down to
 mid-height of the front row.
@@ -634,8 +641,10 @@ tile's registers can be balanced to it.
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The table follows from the top floorplan and the station registers, and
-its trial values are replaced once the top is placed.
+Budgets count from the mean clock arrival at the partition's own registers.
+Every partition port is registered on both sides, so a budget is the part
+of the 813.8-ps period left to the top for its wires, repeaters and the
+clock skew between the two ends.
 
 .. list-table::
    :header-rows: 1
@@ -644,24 +653,27 @@ its trial values are replaced once the top is placed.
      - outside end
      - input delay
      - output delay
-     - status
+     - left inside the partition
    * - ``in_i``, ``in_q``, ``in_valid``, ``in_page``, ``chan_enable``, ``rst_n``
-     - top registers
-     - 400 ps
+     - top station and control registers
+     - 350 ps
      -
-     - trial
+     - 440 ps after uncertainty
    * - ``out_i``, ``out_q``, ``out_valid``, ``write_dropped``
-     - top registers
-     -
-     - 400 ps
-     - trial
-   * - ``link_in``
-     - link hop register of the previous partition
-     - 350 ps
-     -
-     - trial
-   * - ``link_out``
-     - link hop register of the next partition
+     - top station registers
      -
      - 350 ps
-     - trial
+     - 440 ps after uncertainty
+   * - ``link_in``, ``link_out``
+     - link hop register of the neighbouring partition
+     - 500 ps
+     - 500 ps
+     - 290 ps each side
+
+A link hop crosses a channel and, between columns 1 and 2, two partition
+widths, and its two ends hang on different H-tree branches, so it gets the
+longer outside share.
+The partition needs little of its share: each of these ports meets a
+register, a clock gate or a short buffer tree inside.
+The figures are those of the partition's sign-off configuration and are
+checked again once the top's clock tree exists.

@@ -7,13 +7,22 @@ set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 
 # READ
-# Hardened blocks come in as black boxes from their slow views (BLOCK_LIBS, at the top)
-set block_libs [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : ""}]
-foreach lib [concat [corner_libs SS] $macro_libs $block_libs] {
+foreach lib [concat [corner_libs SS] $macro_libs] {
   read_liberty -lib -overwrite $lib
 }
-read_slang --top $design {*}$::env(RTL_FILES)
+# Hardened blocks (BLOCKS, at the top) are read from their RTL for their ports and kept as black boxes,
+# so the top's netlist does not wait for the blocks' layout
+set black_boxes {}
+if {[info exists ::env(BLOCKS)]} {
+  foreach block $::env(BLOCKS) { lappend black_boxes --blackboxed-module $block }
+}
+read_slang --top $design {*}$black_boxes {*}$::env(RTL_FILES)
 hierarchy -check -top $design
+
+# A block's instances carry no parameters: its layout was built from its own defaults
+foreach block [expr {[info exists ::env(BLOCKS)] ? $::env(BLOCKS) : ""}] {
+  setparam -unset TAPS t:$block
+}
 
 # GENERIC SYNTHESIS
 # Fast carry chains and Booth multipliers, no generic ABC pass and no full-adder cells: the kit's FAx1 and
@@ -48,6 +57,6 @@ hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 # CHECK AND WRITE
 tee -o $report_dir/synth_check.txt check -assert -mapped
 set stat_libs {}
-foreach lib [concat [corner_libs SS] $macro_libs $block_libs] { lappend stat_libs -liberty $lib }
+foreach lib [concat [corner_libs SS] $macro_libs] { lappend stat_libs -liberty $lib }
 tee -o $report_dir/synth_stat.txt stat {*}$stat_libs
 write_verilog -noattr -noexpr -nohex -nodec $netlist

@@ -46,8 +46,10 @@ set_input_delay {*}$main -max 325 [get_ports rst_n]
 set_input_delay {*}$main -min 0 [get_ports rst_n]
 set_input_delay {*}$register -max 1800 [get_ports reg_rst_n]
 set_input_delay {*}$register -min 0 [get_ports reg_rst_n]
-# Both reset pins are asynchronous and enter two-flop synchronizers: the bound keeps their wires short
-set_max_delay 813.8 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+# Both reset pins are asynchronous and enter two-flop synchronizers: each bound is one period of the
+# synchronizer's clock, counted from the edge at which the outside drives the pin
+set_max_delay 813.8 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 4000 -ignore_clock_latency -from [get_ports reg_rst_n]
 # Hold has no meaning for an asynchronous pin
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 

@@ -43,13 +43,13 @@ foreach net_name {VDD VSS} {
 }
 puts "Landings at $landing(VDD) (VDD) and $landing(VSS) (VSS) um within each $landing_pitch um, $landing_length um long"
 
-# M8 straps run across every landing of their net. Where both nets land at one height, the landing is
-# shared: VDD takes its lower part and VSS its upper part, each narrow enough for the minimum spacing.
+# M8 straps run in VDD and VSS pairs across every line of landings. Where both nets land at one height, VDD
+# takes the lower part of the landing and VSS the upper part, two spacings apart. Each stays under 0.5 um
+# wide, above which the M8 spacing table asks for 0.5 um beside a long strap.
 set m8_spacing [um [[$tech findLayer M8] getSpacing]]
 set gap [expr {fmod($landing(VSS) - $landing(VDD) + $landing_pitch, $landing_pitch)}]
 if {$gap < $landing_length} {
-  set m8_width [expr {floor(500 * ($landing_length - $gap - 2 * $m8_spacing) / 2) / 500.0 + 0.0}]
-  set m8_width [expr {min($m8_width, 0.48)}]
+  set m8_width [expr {min(0.48, 0.002 * floor(($landing_length - $gap - 2 * $m8_spacing) / 2 / 0.002))}]
   set m8_offset [expr {$landing(VDD) - $landing_length / 2}]
   set m8_spacing [expr {$gap + $landing_length - 2 * $m8_width}]
 } else {
@@ -121,8 +121,9 @@ foreach net_name {VDD VSS} {
   puts "$net_name: $count landings, each with its via stack"
 }
 
+# check_power_grid stops the stage on a floating shape or an unconnected instance (PSM-0069)
 foreach net_name {VDD VSS} {
-  if {![check_power_grid -net $net_name]} { error "$net_name has unconnected parts" }
+  check_power_grid -net $net_name
 }
 
 write_db $::env(OUTPUT_DB)

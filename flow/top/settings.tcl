@@ -28,4 +28,4 @@ set m9_resistance 8.9e-3
 
 # PLACEMENT
 set place_density 0.45
-set legalize_reach 160           ;# um; the global placer leaves a few cells over partitions, half a row pitch from the rows
+set legalize_reach 160           ;# um; the global placer leaves a few cells over a partition, up to half its height from a row

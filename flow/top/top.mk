@@ -30,14 +30,18 @@ clean-top:
 
 # SYNTHESIS
 # The partitions are black boxes from their abstract and slow timing view.
-$(eval $(call stamp_rule,$(TP)/stamps/1_synth,$(TOP_RTL) $(TOP_BLOCK_LEFS) $(TOP_BLOCK_LIBS) $(TOP_SYNTH) flow/common/link.tcl $(TOP_COMMON),$(CLOCK_PERIOD_PS)))
+$(eval $(call stamp_rule,$(TP)/stamps/1_synth,$(TOP_RTL) $(CHANNEL_RTL) $(TOP_SYNTH) $(TOP_COMMON),$(CLOCK_PERIOD_PS)))
 
-$(TP)/1_synth.v $(TP)/1_synth.odb &: $(TP)/stamps/1_synth | $(PLATFORM_LIBS)
-	$(call run_stage,$(TP)/logs/1_synth.log,env $(TOP_ENV) RTL_FILES="$(TOP_RTL)" NETLIST=$(TP)/1_synth.v $(YOSYS) $(TOP_SYNTH))
-	$(call run_stage,$(TP)/logs/1_link.log,env $(TOP_ENV) NETLIST=$(TP)/1_synth.v OUTPUT_DB=$(TP)/1_synth.odb $(OPENROAD) flow/common/link.tcl)
+$(TP)/1_synth.v: $(TP)/stamps/1_synth | $(PLATFORM_LIBS)
+	$(call run_stage,$(TP)/logs/1_synth.log,env $(TOP_ENV) BLOCKS=$(CHANNEL) RTL_FILES="$(TOP_RTL) $(CHANNEL_RTL)" NETLIST=$@ $(YOSYS) $(TOP_SYNTH))
+
+$(eval $(call stamp_rule,$(TP)/stamps/1_link,$(TP)/stamps/1_synth $(TOP_BLOCK_LEFS) $(TOP_BLOCK_LIBS) flow/common/link.tcl $(TOP_COMMON)))
+
+$(TP)/1_synth.odb: $(TP)/stamps/1_link | $(TP)/1_synth.v
+	$(call run_stage,$(TP)/logs/1_link.log,env $(TOP_ENV) NETLIST=$(TP)/1_synth.v OUTPUT_DB=$@ $(OPENROAD) flow/common/link.tcl)
 
 # SCAN FLIP-FLOPS
-$(eval $(call stamp_rule,$(TP)/stamps/2_scan,$(TP)/stamps/1_synth flow/top/scan.tcl $(TOP_COMMON)))
+$(eval $(call stamp_rule,$(TP)/stamps/2_scan,$(TP)/stamps/1_link flow/top/scan.tcl $(TOP_COMMON)))
 
 $(TP)/2_scan.odb: $(TP)/stamps/2_scan | $(TP)/1_synth.odb
 	$(call run_stage,$(TP)/logs/2_scan.log,env $(TOP_ENV) INPUT_DB=$(TP)/1_synth.odb OUTPUT_DB=$@ $(OPENROAD) flow/top/scan.tcl)
