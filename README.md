@@ -50,7 +50,7 @@ of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks and mutants of both levels, the partition through global placement with its early sign-off, the top's netlist with its early sign-off, and the floorplan check with its bad case |
+| `make -j 3 ci` | the test command: function checks and mutants of both levels, the partition through global placement with its early sign-off, the top's netlist with its early sign-off, and the floorplan check with its bad case |
 | `make channel` | the partition through placement, with its abstract and timing views |
 | `make top` | the top through placement (needs the partition's views) |
 | `make check-floorplan` | both levels held to the floorplan and scan targets |
