@@ -10,10 +10,10 @@ ci: ci-function-top ci-function-channel ci-channel-early ci-top-early ci-floorpl
 	@echo "CI PASS"
 
 ci-function-top:
-	signoff run signoff/dpd_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI)/dpd_top
+	signoff run signoff/dpd_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI)/dpd_top
 
 ci-function-channel:
-	signoff run signoff/dpd_channel.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI)/dpd_channel
+	signoff run signoff/dpd_channel.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI)/dpd_channel
 
 ci-channel-early: $(CH)/5_global_place.odb
 	signoff run signoff/dpd_channel.toml --early $(CH)/5_global_place.odb --out $(CI)/dpd_channel.early

@@ -42,7 +42,8 @@
       "+test=peak",
       "+test=main_reset",
       "+test=register_reset",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=boundaries"
     ]
   },
   "spec": "doc/plan.rst",

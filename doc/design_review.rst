@@ -27,7 +27,7 @@ Bench runs are those of the top-level testbench.
        from the thermometer code, with bank 0 held at word 15 and the
        weight forced to zero for region 31 (the specification, section
        Coefficient storage).
-     - bench run ``regions``
+     - bench runs ``regions`` and ``boundaries``
    * - DR-2
      - A synchronous reset gets no clock edge behind a closed clock gate,
        so a channel disabled through a main reset kept stale or unknown

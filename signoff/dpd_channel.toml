@@ -50,3 +50,9 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# COVERAGE
+[[coverage.exclude]]
+module = "dpd_link_hop"
+text = ["end else if (data_beat && word_has_page && page_busy) begin"]
+reason = "the partition's second write guard: the top refuses every link write to a page in use, so no sequence at the top's pins reaches it; it stays untested and is listed as such"

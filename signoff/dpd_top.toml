@@ -61,3 +61,9 @@ reason = "request fields, held from before the request rises until its acknowled
 scheme = "qualified"
 from = ["response_rdata*", "response_error$*"]
 reason = "response fields, held until the acknowledge falls"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "dpd_link_hop"
+text = ["end else if (data_beat && word_has_page && page_busy) begin"]
+reason = "the partition's second write guard: the top refuses every link write to a page in use, so no sequence at the top's pins reaches it; it stays untested and is listed as such"

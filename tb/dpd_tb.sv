@@ -84,9 +84,13 @@ module dpd_tb;
     end
   end
 
-  // The register clock starts at a phase of its own in each run
+  // The register clock starts at a phase of its own in each run. It reads the seed itself,
+  // because the setup block may not have run yet at time zero.
   initial begin
-    #(0.5 + 0.001 * (seed % 3797));
+    longint unsigned phase_seed;
+    phase_seed = 1;
+    void'($value$plusargs("seed=%d", phase_seed));
+    #(0.5 + 0.001 * (phase_seed % 3797));
     forever begin
       #(2.0) pins.reg_clk = ~pins.reg_clk;
     end

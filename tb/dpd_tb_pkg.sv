@@ -205,6 +205,193 @@ package dpd_tb_pkg;
     return region == REGIONS - 1 ? 8388608 : thresholds[region] - 1;
   endfunction
 
+  // THRESHOLD BOUNDARIES
+  localparam int BOUNDARY_ROUNDS = 4;
+
+  // A threshold and the reachable magnitudes nearest to it on each side, each with one sample
+  // (a and b are the upper 12 bits of I and Q taken as magnitudes, -1 where there is none)
+  typedef struct {
+    int value;
+    int below;
+    int below_a;
+    int below_b;
+    int above;
+    int above_a;
+    int above_b;
+  } boundary_t;
+
+  // Thresholds for every page and index in each round. A threshold flop bit stuck at one raises
+  // T above a sample at or just over T, and a bit stuck at zero lowers it below a sample just
+  // under T, so each bit is shown at 0 and at 1 when such samples exist in some round. Each round
+  // puts the pages in a band: the bits above it are fixed, the index takes the next five bits,
+  // and the bits below are chosen to show what earlier rounds left out.
+  class boundary_plan;
+    boundary_t entries [BOUNDARY_ROUNDS][PAGES][THRESHOLDS];
+    bit reached [PAGES][THRESHOLDS][24][2];
+    int square_a [];
+    int square_b [];
+    int next_at [];
+    int last_below [];
+
+    function new();
+      foreach (reached[p, k, b, v]) begin
+        reached[p][k][b][v] = 0;
+      end
+    endfunction
+
+    // Magnitudes low to low + count - 1 that some sample reaches, with one such sample, and the
+    // nearest reachable one at or above and below each
+    function void mark_window(int low, int count);
+      square_a = new[count];
+      square_b = new[count];
+      next_at = new[count + 1];
+      last_below = new[count + 1];
+      foreach (square_a[k]) begin
+        square_a[k] = -1;
+        square_b[k] = -1;
+      end
+      for (int a = 0; a <= 2048; a++) begin
+        int rest_low;
+        int rest_high;
+        int b_first;
+        int b_last;
+        if (a * a >= low + count) begin
+          break;
+        end
+        rest_low = low - a * a;
+        rest_high = low + count - 1 - a * a;
+        b_first = rest_low <= 0 ? 0 : isqrt(rest_low - 1) + 1;
+        b_last = isqrt(rest_high);
+        if (b_last > 2048) begin
+          b_last = 2048;
+        end
+        for (int b = b_first; b <= b_last; b++) begin
+          if (square_a[a * a + b * b - low] < 0) begin
+            square_a[a * a + b * b - low] = a;
+            square_b[a * a + b * b - low] = b;
+          end
+        end
+      end
+      next_at[count] = -1;
+      for (int k = count - 1; k >= 0; k--) begin
+        next_at[k] = square_a[k] >= 0 ? k : next_at[k + 1];
+      end
+      last_below[0] = -1;
+      for (int k = 1; k <= count; k++) begin
+        last_below[k] = square_a[k - 1] >= 0 ? k - 1 : last_below[k - 1];
+      end
+    endfunction
+
+    // Threshold bit values that the two samples show, counting those not shown before
+    function int shown(int page, int k, int value, int below, int above, int previous, bit apply);
+      int total;
+      bit bit_value;
+      bit seen;
+      total = 0;
+      for (int b = 0; b < 24; b++) begin
+        bit_value = (value >> b) & 1;
+        if (bit_value) begin
+          seen = below >= 0 && below >= previous && value - below <= (1 << b);
+        end else begin
+          seen = above >= 0 && above - value < (1 << b);
+        end
+        if (seen && !reached[page][k][b][bit_value]) begin
+          total++;
+          if (apply) begin
+            reached[page][k][b][bit_value] = 1;
+          end
+        end
+      end
+      return total;
+    endfunction
+
+    // T in [window_low, window_high), near a value with the wanted free bits
+    function void choose(random_source rng, int page, int k, int window_low, int window_high, int previous,
+                         output boundary_t entry);
+      int wanted;
+      int best;
+      int best_gain;
+      int gain;
+      int low;
+      int high;
+      int first;
+      int below;
+      int above;
+      wanted = window_low;
+      for (int b = 0; (1 << b) < window_high - window_low; b++) begin
+        bit value;
+        if (!reached[page][k][b][1] && reached[page][k][b][0]) begin
+          value = 1;
+        end else if (!reached[page][k][b][0] && reached[page][k][b][1]) begin
+          value = 0;
+        end else begin
+          value = rng.chance(50);
+        end
+        wanted |= int'(value) << b;
+      end
+      low = wanted - 128 < window_low ? window_low : wanted - 128;
+      high = wanted + 128 > window_high ? window_high : wanted + 128;
+      if (low < 1) begin
+        low = 1;
+      end
+      first = low - 4096 < 0 ? 0 : low - 4096;
+      mark_window(first, high + 4096 - first);
+      best = low;
+      best_gain = -1;
+      for (int value = low; value < high; value++) begin
+        below = last_below[value - first] < 0 ? -1 : first + last_below[value - first];
+        above = next_at[value - first] < 0 ? -1 : first + next_at[value - first];
+        gain = shown(page, k, value, below, above, previous, 0);
+        if (gain > best_gain) begin
+          best = value;
+          best_gain = gain;
+        end
+      end
+      entry.value = best;
+      entry.below = last_below[best - first] < 0 ? -1 : first + last_below[best - first];
+      entry.above = next_at[best - first] < 0 ? -1 : first + next_at[best - first];
+      entry.below_a = entry.below < 0 ? -1 : square_a[entry.below - first];
+      entry.below_b = entry.below < 0 ? -1 : square_b[entry.below - first];
+      entry.above_a = entry.above < 0 ? -1 : square_a[entry.above - first];
+      entry.above_b = entry.above < 0 ? -1 : square_b[entry.above - first];
+      void'(shown(page, k, best, entry.below, entry.above, previous, 1));
+    endfunction
+
+    // Bands, as {fixed bits, position of the index}: bits 12:8 over zero, bits 17:13 under ones
+    // (where few magnitudes are reachable), bits 12:8 under ones, bits 17:13 over zero. Planned
+    // in this order, which leaves nothing out; the rounds may run in any order.
+    function void plan(random_source rng);
+      int base [BOUNDARY_ROUNDS];
+      int shift [BOUNDARY_ROUNDS];
+      int previous;
+      base = '{0, 31 << 18, 31 << 13, 0};
+      shift = '{8, 13, 8, 13};
+      for (int r = 0; r < BOUNDARY_ROUNDS; r++) begin
+        for (int p = 0; p < PAGES; p++) begin
+          previous = 0;
+          for (int k = 0; k < THRESHOLDS; k++) begin
+            choose(rng, p, k, base[r] + (k << shift[r]), base[r] + ((k + 1) << shift[r]), previous, entries[r][p][k]);
+            previous = entries[r][p][k].value;
+          end
+        end
+      end
+    endfunction
+
+    // Threshold bit values shown, of all bits below bit 23, which no reachable magnitude shows at 1
+    function void count_reached(output int seen, output int total);
+      seen = 0;
+      total = 0;
+      for (int p = 0; p < PAGES; p++) begin
+        for (int k = 0; k < THRESHOLDS; k++) begin
+          for (int b = 0; b < 23; b++) begin
+            seen += reached[p][k][b][0] + reached[p][k][b][1];
+            total += 2;
+          end
+        end
+      end
+    endfunction
+  endclass
+
   // STIMULUS
   typedef enum int {
     VALID_NONE,
@@ -218,7 +405,8 @@ package dpd_tb_pkg;
     AMPLITUDE_ZONES,
     AMPLITUDE_SMALL,
     AMPLITUDE_EXTREME,
-    AMPLITUDE_FIXED
+    AMPLITUDE_FIXED,
+    AMPLITUDE_QUEUE
   } amplitude_mode_t;
 
   class stimulus_generator;
@@ -230,6 +418,7 @@ package dpd_tb_pkg;
     logic [15:0] fixed_q;
     int run_left;
     bit in_gap;
+    logic [31:0] queued [$];   // {Q, I} of planned samples, one a cycle
 
     function new();
       fixed_i = '0;
@@ -340,6 +529,17 @@ package dpd_tb_pkg;
     function void next(random_source rng, channel_model model, int page, output bit valid,
                        output logic [15:0] sample_i, output logic [15:0] sample_q);
       int scale;
+      // Planned samples back to back, then empty cycles with noise on the pins
+      if (amplitude_mode == AMPLITUDE_QUEUE) begin
+        valid = queued.size() > 0;
+        if (valid) begin
+          {sample_q, sample_i} = queued.pop_front();
+        end else begin
+          sample_i = rng.word32();
+          sample_q = rng.word32();
+        end
+        return;
+      end
       valid = next_valid(rng);
       case (amplitude_mode)
         AMPLITUDE_ZONES: zone_sample(rng, model, page, sample_i, sample_q);

@@ -16,6 +16,39 @@ package dpd_tb_tests_pkg;
       link_data(bits[127:64]);
     endtask
 
+    // Every region of a page: c0 = 1.0, no other tap, offset (4, 0), no blend. Half 0 and half 1
+    // share the low data word, so each beat costs one register write.
+    task write_identity_sets(int page);
+      link_address(page << 6, 1, 0);
+      write_expect(ADDRESS_LINK_DATA_LO, 32'h0000_0400, 0);
+      for (int r = 0; r < REGIONS; r++) begin
+        write_expect(ADDRESS_LINK_DATA_HI, {16'(rng.word32()), 16'h0000}, 0);
+        write_expect(ADDRESS_LINK_DATA_HI, {12'(rng.word32()), 12'hFFF, 8'h00}, 0);
+      end
+    endtask
+
+    // Every region of a page with an offset of its own, small taps and no blend, so that a sample
+    // that changes region changes its output. Half 0 and half 1 share the low data word.
+    task write_distinct_sets(int page);
+      logic [31:0] low;
+      logic [3:0] tap_high;
+      int offsets [$];
+      int pick;
+      low = {8'(rng.range(-100, 100)), 12'(rng.range(-64, 64)), 12'(rng.range(-64, 64))};
+      tap_high = low[31] ? 4'hF : 4'h0;
+      for (int value = -80; value <= 80; value++) begin
+        offsets.push_back(value);
+      end
+      link_address(page << 6, 1, 0);
+      write_expect(ADDRESS_LINK_DATA_LO, low, 0);
+      for (int r = 0; r < REGIONS; r++) begin
+        pick = rng.below(offsets.size());
+        write_expect(ADDRESS_LINK_DATA_HI, {16'(rng.word32()), 12'(rng.range(-64, 64)), tap_high}, 0);
+        write_expect(ADDRESS_LINK_DATA_HI, {12'(rng.word32()), 12'hFFF, 8'(offsets[pick])}, 0);
+        offsets.delete(pick);
+      end
+    endtask
+
     // Pages of the mask, none written while in use, then the final page made active
     task load_pages(logic [3:0] mask, tap_style_t style, int variations, int final_page);
       threshold_profile_t profiles [PAGES];
@@ -360,6 +393,13 @@ package dpd_tb_tests_pkg;
       write_expect(ADDRESS_LINK_DATA_HI, rng.word32(), 0);
       write_expect(ADDRESS_LINK_DATA_HI, rng.word32(), 1);
 
+      // Each channel's own pointer, into the active page and into the armed one
+      for (int n = 0; n < CHANNELS; n++) begin
+        write_expect(ADDRESS_LINK_ADDR, (n % 2 == 0 ? 32'h1FF : 32'h0BF) | 32'(n << 16), 0);
+        write_expect(ADDRESS_LINK_DATA_HI, rng.word32(), 0);
+        write_expect(ADDRESS_LINK_DATA_HI, rng.word32(), 1);
+      end
+
       // One channel alone
       write_expect(ADDRESS_LINK_ADDR, 32'h0080 | 32'h0005_0000, 0);
       link_data(rng.word64());
@@ -550,8 +590,48 @@ package dpd_tb_tests_pkg;
     endtask
 
     // PEAK MONITOR: trip, mute, alarm, clear
+    // Output level exactly target through the sets of write_identity_sets, which give y = x + (4, 0)
+    function logic [31:0] level_sample(int target);
+      int sample_i;
+      int sample_q;
+      int lowest_i;
+      lowest_i = -target - 4 < -32768 ? -32768 : -target - 4;
+      case (rng.below(4))
+        0: begin
+          sample_q = target;
+          sample_i = rng.range(lowest_i, target - 4);
+        end
+        1: begin
+          sample_q = target == 32767 && rng.chance(50) ? -32768 : -target;
+          sample_i = rng.range(lowest_i, target - 4);
+        end
+        2: begin
+          sample_i = target - 4;
+          sample_q = rng.range(-target, target);
+        end
+        default: begin
+          sample_i = -target - 4 < -32768 ? target - 4 : -target - 4;
+          sample_q = rng.range(-target, target);
+        end
+      endcase
+      return {16'(sample_q), 16'(sample_i)};
+    endfunction
+
+    task wait_queues();
+      bit busy;
+      do begin
+        @(negedge pins.clk);
+        busy = 0;
+        for (int n = 0; n < CHANNELS; n++) begin
+          busy |= generator[n].queued.size() > 0;
+        end
+      end while (busy);
+      wait_cycles(PIN_LATENCY + 4);
+    endtask
+
     task test_peak();
       logic [31:0] value;
+      int limits [CHANNELS];
       load_pages(4'b0010, TAPS_IDENTITY, 0, 1);
       set_valid(VALID_ALWAYS, AMPLITUDE_SMALL);
       for (int n = 0; n < CHANNELS; n++) begin
@@ -648,6 +728,44 @@ package dpd_tb_tests_pkg;
         read_register(ADDRESS_PEAK + rng.below(8), value);
         write_register(ADDRESS_ALARM, rng.below(256));
         wait_cycles(40);
+      end
+
+      // Levels exactly at the threshold and one above, every threshold bit at 0 and at 1
+      write_identity_sets(2);
+      arm_and_swap(2);
+      for (int n = 0; n < CHANNELS; n++) begin
+        generator[n].amplitude_mode = AMPLITUDE_QUEUE;
+      end
+      wait_cycles(PIN_LATENCY + 4);
+      write_register(ADDRESS_ALARM, 32'hFF);
+      wait_cycles(20);
+      read_expect(ADDRESS_ALARM, 0);
+      for (int round = 0; round < 3; round++) begin
+        for (int n = 0; n < CHANNELS; n++) begin
+          if (round == 1) begin
+            limits[n] = ~limits[n] & 32'h7FFF;
+          end else begin
+            limits[n] = rng.range(1, 32766);
+          end
+          write_register(ADDRESS_THRESH + n, 32'(limits[n]));
+          read_expect(ADDRESS_THRESH + n, 32'(limits[n]));
+        end
+        for (int n = 0; n < CHANNELS; n++) begin
+          repeat (4) begin
+            generator[n].queued.push_back(level_sample(limits[n]));
+          end
+        end
+        wait_queues();
+        read_expect(ADDRESS_ALARM, 0);
+        for (int n = 0; n < CHANNELS; n++) begin
+          generator[n].queued.push_back(level_sample(limits[n] + 1));
+          generator[n].queued.push_back(level_sample(rng.range(0, limits[n])));
+        end
+        wait_queues();
+        read_expect(ADDRESS_ALARM, 32'hFF);
+        write_register(ADDRESS_ALARM, 32'hFF);
+        wait_cycles(20);
+        read_expect(ADDRESS_ALARM, 0);
       end
     endtask
 
@@ -764,6 +882,8 @@ package dpd_tb_tests_pkg;
 
     // REGISTER RESET: the main domain goes on
     task test_register_reset();
+      int cut;
+      int armed_anyway;
       logic [31:0] value;
       bit acked;
       bit error;
@@ -836,6 +956,45 @@ package dpd_tb_tests_pkg;
       // The word written across the reset is used
       arm_and_swap(2);
       wait_cycles(600);
+
+      // An arm that waits for the guard of a swap, cut by a register reset: no acknowledge, and
+      // the page is armed or not
+      cut = 0;
+      armed_anyway = 0;
+      for (int k = 0; k < 6; k++) begin
+        int first;
+        int second;
+        first = (sequencer.active + 1) % 3;
+        second = 3 - sequencer.active - first;
+        write_expect(ADDRESS_PAGE_ARM, 32'(first), 0);
+        strobe();
+        reset_done = 0;
+        fork
+          begin
+            reg_idle(k % 2);
+            register_reset_pulse(REGISTER_RESET_CYCLES);
+            reset_done = 1;
+          end
+        join_none
+        reg_transfer(1, ADDRESS_PAGE_ARM, 32'(second), 400, acked, value, error, requested, acknowledged);
+        cut += !acked;
+        wait (reset_done);
+        @(negedge pins.reg_clk);
+        reg_transfer(0, ADDRESS_PAGE_STATUS, 0, 400, acked, value, error, requested, acknowledged);
+        if (!acked || error || value[1:0] != 2'(first) || (value[4] && value[9:8] != 2'(second))) begin
+          fail($sformatf("cycle %0d: PAGE_STATUS 0x%08h (acked %0b error %0b) after an arm of page %0d cut by a register reset",
+                         cycle, value, acked, error, second));
+        end
+        if (value[4]) begin
+          armed_anyway++;
+          sequencer.arm(second);
+          strobe();
+        end else begin
+          arm_and_swap(second);
+        end
+        wait_cycles(60);
+      end
+      $display("register reset: %0d of 6 waiting arms cut, %0d of them armed", cut, armed_anyway);
     endtask
 
     // RESETS AT THEIR MINIMUM LENGTH, ALONE AND TOGETHER, IN EACH CYCLE OF A TRANSFER
@@ -941,6 +1100,181 @@ package dpd_tb_tests_pkg;
       wait_cycles(300);
     endtask
 
+    // BOUNDARIES: every threshold of every page and channel, with samples at T - 1 and T
+    function logic [15:0] coarse_sample(int part);
+      int value;
+      value = part == 2048 || rng.chance(50) ? -part : part;
+      return {12'(value), 4'(rng.below(16))};
+    endfunction
+
+    function logic [31:0] boundary_sample(int a, int b);
+      if (rng.chance(50)) begin
+        return {coarse_sample(a), coarse_sample(b)};
+      end
+      return {coarse_sample(b), coarse_sample(a)};
+    endfunction
+
+    task write_boundary_thresholds(boundary_plan plan, int page, int round);
+      link_address(9'h100 | (page << 5), 1, 0);
+      for (int k = 0; k < THRESHOLDS; k++) begin
+        link_data({rng.word32(), 8'(rng.below(256)), 24'(plan.entries[round][page][k].value)});
+      end
+    endtask
+
+    task drive_boundaries(boundary_plan plan, int round);
+      int page;
+      int order [THRESHOLDS];
+      int pick;
+      int swap;
+      boundary_t entry;
+      logic [31:0] sample;
+      page = sequencer.active;
+      for (int k = 0; k < THRESHOLDS; k++) begin
+        entry = plan.entries[round][page][k];
+        if ((entry.below >= 0 && scoreboard.channels[0].select_region(page, entry.below) != k)
+            || (entry.above >= 0 && scoreboard.channels[0].select_region(page, entry.above) <= k)) begin
+          fail($sformatf("bench: threshold %0d of page %0d (%0d) does not part magnitudes %0d and %0d", k, page,
+                         entry.value, entry.below, entry.above));
+        end
+      end
+      for (int n = 0; n < CHANNELS; n++) begin
+        for (int k = 0; k < THRESHOLDS; k++) begin
+          order[k] = k;
+        end
+        for (int k = THRESHOLDS - 1; k > 0; k--) begin
+          pick = rng.below(k + 1);
+          swap = order[k];
+          order[k] = order[pick];
+          order[pick] = swap;
+        end
+        for (int k = 0; k < THRESHOLDS; k++) begin
+          entry = plan.entries[round][page][order[k]];
+          if (entry.below >= 0) begin
+            sample = boundary_sample(entry.below_a, entry.below_b);
+            if (magnitude(sample[15:0], sample[31:16]) != entry.below) begin
+              fail($sformatf("bench: sample below threshold %0d of page %0d misses magnitude %0d", order[k], page, entry.below));
+            end
+            generator[n].queued.push_back(sample);
+          end
+          if (entry.above >= 0) begin
+            sample = boundary_sample(entry.above_a, entry.above_b);
+            if (magnitude(sample[15:0], sample[31:16]) != entry.above) begin
+              fail($sformatf("bench: sample above threshold %0d of page %0d misses magnitude %0d", order[k], page, entry.above));
+            end
+            generator[n].queued.push_back(sample);
+          end
+        end
+      end
+      wait_queues();
+    endtask
+
+    // Whether threshold j alone among those below k lies above the magnitude, and k's does too
+    function bit isolates(int page, int j, int k, int value);
+      for (int i = 0; i < k && i < THRESHOLDS; i++) begin
+        if ((value < int'(scoreboard.channels[0].thresholds[page][i])) != (i == j)) begin
+          return 0;
+        end
+      end
+      return k == REGIONS - 1 || value < int'(scoreboard.channels[0].thresholds[page][k]);
+    endfunction
+
+    // Thresholds out of order: each index in turn raised above every magnitude on the pages of the
+    // last round, with magnitudes in every region above it. The region stays at the raised index,
+    // whatever lies between. Each page takes a block of eight indices in turn, so the index put
+    // back and the one raised next are neighbours and share one address beat.
+    task drive_out_of_order(boundary_plan plan);
+      int last;
+      int page;
+      int first;
+      int index;
+      int pairs;
+      int value;
+      boundary_t entry;
+      last = BOUNDARY_ROUNDS - 1;
+      pairs = 0;
+      first = next_page(sequencer.active);
+      set_valid(VALID_ALWAYS, AMPLITUDE_SMALL);
+      start_traffic(8'hFF);
+      set_valid(VALID_ALWAYS, AMPLITUDE_QUEUE);
+      for (int j = 0; j < THRESHOLDS; j++) begin
+        page = next_page(sequencer.active);
+        index = 8 * ((page - first + PAGES) % PAGES) + j / PAGES;
+        if (index % 8 == 0) begin
+          link_address(9'h100 | (page << 5) | index, 1, 0);
+        end else begin
+          link_address(9'h100 | (page << 5) | (index - 1), 1, 0);
+          link_data({rng.word32(), 8'(rng.below(256)), 24'(plan.entries[last][page][index - 1].value)});
+        end
+        link_data({rng.word32(), 8'(rng.below(256)), 24'hFF_FFFF});
+        arm_and_swap(page);
+        for (int k = index + 1; k < REGIONS; k++) begin
+          entry = plan.entries[last][page][k < THRESHOLDS ? k : THRESHOLDS - 1];
+          value = k < THRESHOLDS ? entry.below : entry.above;
+          if (value < 0 || !isolates(page, index, k, value)) begin
+            continue;
+          end
+          pairs++;
+          for (int n = 0; n < CHANNELS; n++) begin
+            generator[n].queued.push_back(k < THRESHOLDS ? boundary_sample(entry.below_a, entry.below_b)
+                                                          : boundary_sample(entry.above_a, entry.above_b));
+          end
+        end
+        wait_queues();
+      end
+      $display("boundaries: %0d of %0d pairs of an index above the magnitude and the next one shown", pairs,
+               THRESHOLDS * (THRESHOLDS + 1) / 2);
+      if (pairs * 10 < THRESHOLDS * (THRESHOLDS + 1) / 2 * 9) begin
+        fail($sformatf("coverage: only %0d out-of-order threshold pairs shown", pairs));
+      end
+    endtask
+
+    task test_boundaries();
+      boundary_plan plan;
+      int seen;
+      int total;
+      int old_page;
+      plan = new();
+      plan.plan(rng);
+      plan.count_reached(seen, total);
+      $display("boundaries: %0d of %0d values of threshold bits 22 to 0 shown", seen, total);
+      if (seen != total) begin
+        fail($sformatf("coverage: %0d values of threshold bits never shown", total - seen));
+      end
+
+      // Each round writes the three idle pages, swaps, writes the fourth, then visits all four.
+      // The channels are off while the link writes, which halves the run time.
+      for (int round = 0; round < BOUNDARY_ROUNDS; round++) begin
+        old_page = sequencer.active;
+        for (int j = 1; j < PAGES; j++) begin
+          if (round == 0) begin
+            write_distinct_sets((old_page + j) % PAGES);
+          end
+          write_boundary_thresholds(plan, (old_page + j) % PAGES, round);
+        end
+        arm_and_swap(next_page(old_page));
+        wait_cycles(GUARD_CYCLES + GUARD_SLACK + 4);
+        if (round == 0) begin
+          write_distinct_sets(old_page);
+        end
+        write_boundary_thresholds(plan, old_page, round);
+
+        set_valid(VALID_ALWAYS, AMPLITUDE_SMALL);
+        start_traffic(8'hFF);
+        set_valid(VALID_ALWAYS, AMPLITUDE_QUEUE);
+        for (int j = 0; j < PAGES; j++) begin
+          if (j > 0) begin
+            arm_and_swap(next_page(sequencer.active));
+          end
+          drive_boundaries(plan, round);
+        end
+        set_valid(VALID_ALWAYS, AMPLITUDE_SMALL);
+        enable_channels(8'h00);
+        settle_channels(8'h00);
+        set_valid(VALID_NONE, AMPLITUDE_SMALL);
+      end
+      drive_out_of_order(plan);
+    endtask
+
     virtual task run_test();
       case (test_name)
         "workload": test_workload();
@@ -950,6 +1284,7 @@ package dpd_tb_tests_pkg;
         "protect": test_protect();
         "registers": test_registers();
         "peak": test_peak();
+        "boundaries": test_boundaries();
         "main_reset": test_main_reset();
         "register_reset": test_register_reset();
         "reset_sweep": test_reset_sweep();

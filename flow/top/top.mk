@@ -3,7 +3,7 @@ TP := $(BUILD_ROOT)/$(TOP)
 TOP_RTL := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC ?= flow/constraints/dpd_top.func.sdc
 TOP_SYNTH ?= flow/common/synth.tcl
-TOP_COMMON := flow/common/platform.tcl flow/top/settings.tcl
+TOP_COMMON := flow/common/platform.tcl flow/common/session.tcl flow/top/settings.tcl
 TOP_BLOCK_LEFS := $(CH)/$(CHANNEL).lef
 TOP_BLOCK_LIBS := $(CH)/$(CHANNEL)_SS.lib
 TOP_ENV := DESIGN=$(TOP) BUILD_DIR=$(TP) REPORT_DIR=$(TP)/reports SDC_FILE=$(TOP_SDC) \

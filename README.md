@@ -26,6 +26,8 @@ Figures come from commit `HEAD` of this branch and the runs named.
 |---|---|---|---|
 | latency, pin to pin, equal on every channel | at most 26 cycles | 20 cycles | bench `workload` |
 | throughput | 1 sample a cycle a channel | 1.0 | bench `workload` |
+| RTL coverage | 90% of lines and branches | 99.5% lines, 99.4% branches, one line excluded with its reason | `signoff --only coverage` |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (28 and 18 with `--seed 2`) | `signoff --only mutants` |
 | partition placed WNS at SS (step toward setup) | at most 41 ps short | -40.5 ps, TNS -194.9 ps | partition-place-2 |
 | top placed WNS at SS, own paths | at most 41 ps short | +81.2 ps | top-place-1 |
 | partition utilization | 52% | 51.85% at floorplan, 55.67% after repair | partition-place-2 |
@@ -50,7 +52,7 @@ of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make -j 3 ci` | the test command: function checks and mutants of both levels, the partition through global placement with its early sign-off, the top's netlist with its early sign-off, and the floorplan check with its bad case |
+| `make -j 3 ci` | the test command: function checks, coverage and mutants of both levels, the partition through global placement with its early sign-off, the top's netlist with its early sign-off, and the floorplan check with its bad case |
 | `make channel` | the partition through placement, with its abstract and timing views |
 | `make top` | the top through placement (needs the partition's views) |
 | `make check-floorplan` | both levels held to the floorplan and scan targets |
@@ -61,5 +63,21 @@ of OpenROAD-flow-scripts in `$FLOW_HOME`.
 ## Open items
 
 Misses stand in `signoff/pending` with their figures.
+Weaknesses that the checks show or that we found by reasoning:
+
+- The partition's second write guard (a write to a page that a sample is
+  still reading) is never reached from the top's pins, since the top refuses
+  such writes first. It is excluded from coverage with that reason and is untested.
+- Clearing the partition's valid pipeline when its clock restarts only shows
+  at the pins with a main reset shorter than the specified 16 cycles, so the
+  mutant that removes it survives.
+- Mutant survivors of the second draw (`--seed 2`): stage-1 zeroing of
+  invalid samples (zeroed again downstream), beat fields reloaded with valid
+  low, and the command capture condition of the register logic.
+- The partition's placed WNS of -40.5 ps sits at the edge of the 5% step;
+  its worst path is the filter's sum of products in stage 13.
+- A sample already in the output stations when `rst_n` falls can leave
+  unmuted in the reset's first cycles, because the trip clears before the
+  stations flush. The specification does not order the two yet.
 The testbench, the reference model and the specification are in `tb/`,
 `model/` and `doc/`; the runs and their records are in `runs/`.
