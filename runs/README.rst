@@ -56,3 +56,12 @@ so every figure that passes through them is an estimate.
      - not run
      - not run
      - 1,688 um2 of top cells
+   * - `top-place-3 <top-place-3.rst>`_
+     - dpd_top
+     - placement with repair
+     - +54.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1,688 um2 of top cells, die 385.992 x 309.960 um

@@ -29,13 +29,13 @@ Figures come from commit `HEAD` of this branch and the runs named.
 | RTL coverage | 90% of lines and branches | 99.5% lines, 99.4% branches, one line excluded with its reason | `signoff --only coverage` |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (28 and 18 with `--seed 2`) | `signoff --only mutants` |
 | partition placed WNS at SS (step toward setup) | at most 41 ps short | -40.5 ps, TNS -194.9 ps | partition-place-2 |
-| top placed WNS at SS, own paths | at most 41 ps short | +81.2 ps | top-place-1 |
+| top placed WNS at SS, own paths | at most 41 ps short | +54.3 ps, TNS 0 | top-place-3 |
 | partition utilization | 52% | 51.85% at floorplan, 55.67% after repair | partition-place-2 |
 | partition cells | about 30,000 | 32,203 after synthesis (TAPS 2) | partition-place-2 |
-| top cells | about 12,000 | 11,793 after repair | top-place-1 |
-| SLVT share | at most 35% | 18.6% partition, 15.3% top | partition-place-2, top-place-1 |
-| die outline | 1.25:1 | 385.992 x 309.960 um (1.245:1) | top-place-1 |
-| channels between partitions | at most 12 um | columns 12 um or less; rows abut | floorplan check |
+| top cells | about 12,000 | 11,800 after repair | top-place-3 |
+| SLVT share | at most 35% | 18.6% partition, 15.3% top | partition-place-2, top-place-3 |
+| die outline | 1.25:1 | 385.992 x 309.960 um (1.245:1) | top-place-3 |
+| channels between partitions | at most 12 um | 11.88 um between columns; rows abut | top-place-3, floorplan check |
 | setup and hold, SS and FF, 5% OCV | slack 0 | not run | |
 | H-tree tap spread | 15 ps | not built | |
 | insertion / skew | 590 ps / 100 ps | not built | |
