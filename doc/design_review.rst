@@ -8,6 +8,11 @@ the specification or the reason for none, and the run that covers it.
 DR-10 and DR-11 were found later, in the specification's reset and
 datapath rules.
 Bench runs are those of the top-level testbench.
+Every bench run named below passes.
+The sign-off timing, power and IR runs, the flat timing script and the
+hold-buffer area script are not run yet, because neither level has a clock
+tree or routing; until then DR-6, DR-8 and DR-9 are covered only by the
+floorplan check (landing grid) and by the plan's arithmetic.
 
 .. list-table::
    :header-rows: 1

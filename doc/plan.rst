@@ -367,7 +367,7 @@ channels between the columns.
 The two rows abut.
 A channel between them would have to be a whole number of 21.6-um landing
 pitches to keep the back row's supply landings on the top's strap grid,
-and 21.6 um is more than the 12 um that the requirements allow.
+and 21.6 um is more than the 12 um that the specification allows.
 Column c holds channel 2c in the front row, against the south strip,
 and channel 2c+1 in the back row, so each column stands over its own
 channels' pins.

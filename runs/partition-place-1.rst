@@ -3,7 +3,7 @@ partition-place-1: first full partition placement
 
 The first RTL of ``dpd_channel`` with three taps went through synthesis,
 scan swap, floorplan, power grid, global placement and repair at SS.
-Synthesis gave 40,755 cells with three taps, where the plan expects about
+Synthesis gave 40,755 cells with three taps, where the specification plans about
 30,000, and 32,203 with two taps in a separate synthesis of the same RTL.
 
 Repair reached a WNS of -1.1 ps at SS, with the worst paths in the blend
