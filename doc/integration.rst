@@ -13,7 +13,10 @@ partition ``dpd_channel``, on ASAP7 at 1228.8 MHz.
 Hand-over
 ---------
 
-Make builds every item below from a clean checkout.
+Make is to build every item below from a clean checkout.
+Today it builds both levels through placement and the partition's abstract
+and timing views from its placed database; GDS, parasitics, the H-tree and
+the flat timing report come with the clock-tree and routing stages.
 
 .. list-table::
    :header-rows: 1
