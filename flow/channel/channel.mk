@@ -93,19 +93,17 @@ $(CH)/9_route.odb: $(CH)/stamps/9_route | $(CH)/8_global_route.odb
 	$(call run_stage,$(CH)/logs/9_route.log,env $(CHANNEL_ENV) INPUT_DB=$(CH)/8_global_route.odb OUTPUT_DB=$@ $(OPENROAD) flow/channel/route.tcl)
 
 # ECO ON THE ROUTED DATABASE
-# Setup and hold from extracted parasitics, repaired with incremental routing
-$(eval $(call stamp_rule,$(CH)/stamps/9_eco,$(CH)/stamps/9_route flow/channel/eco.tcl $(CHANNEL_SDC) $(CHANNEL_COMMON),$(ROUTE_ITERATIONS)))
+# Setup and hold from extracted parasitics, repaired by Vt swaps that change no wire
+$(eval $(call stamp_rule,$(CH)/stamps/9_eco,$(CH)/stamps/9_route flow/channel/eco.tcl flow/common/vt_swap.tcl $(CHANNEL_SDC) $(CHANNEL_COMMON)))
 
 $(CH)/9_eco.odb: $(CH)/stamps/9_eco | $(CH)/9_route.odb
 	$(call run_stage,$(CH)/logs/9_eco.log,env $(CHANNEL_ENV) INPUT_DB=$(CH)/9_route.odb OUTPUT_DB=$@ $(OPENROAD) flow/channel/eco.tcl)
 
 # FILL, NETLIST AND PARASITICS
-# From the routed database: the ECO stage stops in the resizer (partition-route-3) and stays out of the
-# chain until it runs through.
-$(eval $(call stamp_rule,$(CH)/stamps/10_final,$(CH)/stamps/9_route flow/channel/final.tcl $(CHANNEL_COMMON)))
+$(eval $(call stamp_rule,$(CH)/stamps/10_final,$(CH)/stamps/9_eco flow/channel/final.tcl $(CHANNEL_COMMON)))
 
-$(CH)/10_final.odb $(CH)/10_final.def $(CH)/10_final.v $(CH)/10_final.spef &: $(CH)/stamps/10_final | $(CH)/9_route.odb
-	$(call run_stage,$(CH)/logs/10_final.log,env $(CHANNEL_ENV) INPUT_DB=$(CH)/9_route.odb OUTPUT_DB=$(CH)/10_final.odb $(OPENROAD) flow/channel/final.tcl)
+$(CH)/10_final.odb $(CH)/10_final.def $(CH)/10_final.v $(CH)/10_final.spef &: $(CH)/stamps/10_final | $(CH)/9_eco.odb
+	$(call run_stage,$(CH)/logs/10_final.log,env $(CHANNEL_ENV) INPUT_DB=$(CH)/9_eco.odb OUTPUT_DB=$(CH)/10_final.odb $(OPENROAD) flow/channel/final.tcl)
 
 # GDS
 # The register file has no layout in the kit, so its cell stays empty

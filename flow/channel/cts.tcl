@@ -6,6 +6,7 @@ file mkdir $report_dir
 read_db $::env(INPUT_DB)
 read_libraries {SS FF}
 read_constraints $::env(SDC_FILE)
+free_scan_enable
 set_platform_rc
 set_thread_count $::env(NUM_THREADS)
 set_dont_use $dont_use_place
@@ -93,6 +94,7 @@ detailed_placement
 # The port budgets follow the tree, so the constraints are read again
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
+free_scan_enable
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -setup

@@ -27,3 +27,23 @@ write_verilog -remove_cells [list {*}[lmap name $fill_cells { string cat $name *
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $output.spef
+
+# TIMING ON THE EXTRACTED WIRES
+read_libraries {SS FF}
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+foreach corner {SS FF} { read_spef -corner $corner $output.spef }
+foreach corner {SS FF} {
+  foreach delay {max min} {
+    set paths [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack -group_path_count 1]
+    puts [format "10_final %s %s: worst slack %.2f ps" $corner $delay [get_property [lindex $paths 0] slack]]
+  }
+}
+report_tns -max
+report_tns -min
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
+  > $report_dir/10_final_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
+  > $report_dir/10_final_hold.rpt
+

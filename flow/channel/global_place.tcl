@@ -24,7 +24,6 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 
 source $::env(FLOW_ROOT)/channel/stitch.tcl
-buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 repair_tie_fanout -separation 1.0 [join $tie_high /]
 repair_tie_fanout -separation 1.0 [join $tie_low /]
 
@@ -36,6 +35,11 @@ set file [open $check_file]
 set findings [string trim [read $file]]
 close $file
 if {$findings ne ""} { error "check_setup:\n$findings" }
+
+# PORT BUFFERS
+# With the enable free, so that its port gets a buffer too
+free_scan_enable
+buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -7,6 +7,7 @@ read_db $::env(INPUT_DB)
 read_libraries {SS FF}
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
+free_scan_enable
 set_propagated_clock [all_clocks]
 set_platform_rc
 set_thread_count $::env(NUM_THREADS)

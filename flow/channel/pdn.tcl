@@ -27,7 +27,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing [expr {$strap_pitch - $strap_width}] \
   -pitch [expr {2 * $strap_pitch}] -offset $strap_offset -starts_with $first_net
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 2
 
 # MACRO GRID
 # The register files' supply rails are horizontal on M4, under the core's M5 straps

@@ -6,6 +6,7 @@ file mkdir $report_dir
 read_db $::env(INPUT_DB)
 read_libraries SS
 read_constraints $::env(SDC_FILE)
+free_scan_enable
 set_platform_rc
 set_thread_count $::env(NUM_THREADS)
 set_dont_use $dont_use_place

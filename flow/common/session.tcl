@@ -50,3 +50,47 @@ proc read_constraints {sdc} {
   rename ::sta::sta_warn_plain ::sta::sta_warn
   if {$failed} { error "$sdc: $message" }
 }
+
+# SCAN ENABLE IN THE FLOW
+# Sign-off's modes hold scan_enable by case analysis (0 in the functional SDC, 1 in shift). Under it the
+# resizer takes the net for a constant: buffer_ports skips the port and repair_design never buffers it, which
+# left 5,507 scan enables of a partition on one driver (partition-route-3). The flow therefore reads the
+# functional SDC and then frees the enable, so that the net is buffered and hold repair sees the shift paths.
+# Its paths carry no budget: the enable changes only between shift and capture, under the tester's control.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_enable]
+}
+
+# Supply pins of cells that the flow holds with dont_touch, which global_connect passes over
+proc connect_held_supplies {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch]} continue
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND} || [$iterm getNet] ne "NULL"} continue
+      set net [$block findNet [expr {$type eq "POWER" ? "VDD" : "VSS"}]]
+      # odb refuses to connect a pin of a dont_touch cell (ODB-0370), so the hold is lifted around it
+      $inst setDoNotTouch 0
+      $iterm connect $net
+      $inst setDoNotTouch 1
+      incr count
+    }
+  }
+  return $count
+}
+
+# Every supply pin is on a net of its type
+proc check_supplies {} {
+  set missing {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} { lappend missing [$inst getName]/[[$iterm getMTerm] getName] }
+    }
+  }
+  if {[llength $missing]} { error "[llength $missing] supply pins on no supply net: [lrange $missing 0 9]" }
+}

@@ -7,6 +7,7 @@ file mkdir $report_dir
 read_db $::env(INPUT_DB)
 read_top_libraries {SS FF}
 read_constraints $::env(SDC_FILE)
+free_scan_enable
 set_platform_rc
 # Clock nets above the leaves run across on M6 and up and down on M7
 set_wire_rc -clock -layers [split $htree_layers -]
@@ -45,6 +46,8 @@ repair_clock_nets
 
 # H-TREE
 source $::env(FLOW_ROOT)/top/htree.tcl
+# Its buffers are held with dont_touch, which global_connect passes over (24 supply pins on no net in top-route-1)
+puts "H-tree supply pins connected: [connect_held_supplies]"
 
 # WEST TRUNK
 # The trunk runs west along the foot of the south strip from the clk pin, then north up the middle of the
@@ -188,6 +191,7 @@ detailed_placement -max_displacement $legalize_reach
 # The constraints are read again now that the tree stands, so that the port delays count from the mean
 # arrival at the registers.
 read_constraints $::env(SDC_FILE)
+free_scan_enable
 set_propagated_clock [all_clocks]
 estimate_clock_parasitics
 repair_timing -setup -repair_tns 100

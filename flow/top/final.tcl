@@ -18,6 +18,8 @@ foreach flavour {L R SL} {
 }
 filler_placement $fillers
 global_connect
+connect_held_supplies
+check_supplies
 check_placement -verbose
 
 # SPEF can't tell the nodes of a net from the pins of an instance of the same name, so such a net gets a

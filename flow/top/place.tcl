@@ -20,7 +20,6 @@ remove_buffers
 global_placement -timing_driven -routability_driven -density $place_density
 
 source $::env(FLOW_ROOT)/top/stitch.tcl
-buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 repair_tie_fanout -separation 1.0 [join $tie_high /]
 repair_tie_fanout -separation 1.0 [join $tie_low /]
 
@@ -32,6 +31,11 @@ set file [open $check_file]
 set findings [string trim [read $file]]
 close $file
 if {$findings ne ""} { error "check_setup:\n$findings" }
+
+# PORT BUFFERS
+# With the enable free, so that its port gets a buffer too
+free_scan_enable
+buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 
 # REPAIR
 estimate_parasitics -placement

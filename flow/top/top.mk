@@ -81,11 +81,12 @@ TOP_INSERTION := $(wildcard $(CH)/reports/clock_insertion.txt)
 TOP_LAYOUT := flow/top/corners.tcl flow/top/report.tcl $(TOP_VIEWS) $(TOP_SDC) $(TOP_COMMON)
 TOP_LAYOUT_ENV := $(TOP_ENV) BLOCK_VIEW=$(CH)/$(CHANNEL)
 
-.PHONY: top-cts top-global-route top-route top-final top-gds top-route-image
+.PHONY: top-cts top-global-route top-route top-eco top-final top-gds top-route-image
 
 top-cts: $(TP)/6_cts.odb
 top-global-route: $(TP)/7_global_route.odb
 top-route: $(TP)/8_route.odb
+top-eco: $(TP)/8_eco.odb
 top-final: $(TP)/9_final.odb
 top-gds: $(TP)/$(TOP).gds
 top-route-image: $(TP)/8_route.png
@@ -108,11 +109,18 @@ $(eval $(call stamp_rule,$(TP)/stamps/8_route,$(TP)/stamps/7_global_route flow/t
 $(TP)/8_route.odb: $(TP)/stamps/8_route | $(TP)/7_global_route.odb
 	$(call run_stage,$(TP)/logs/8_route.log,env $(TOP_LAYOUT_ENV) INPUT_DB=$(TP)/7_global_route.odb OUTPUT_DB=$@ $(OPENROAD) flow/top/route.tcl)
 
-# FILL, NETLIST AND PARASITICS
-$(eval $(call stamp_rule,$(TP)/stamps/9_final,$(TP)/stamps/8_route flow/top/final.tcl $(TOP_LAYOUT)))
+# ECO ON THE ROUTED DATABASE
+# Setup and hold from extracted parasitics, repaired by Vt swaps that change no wire
+$(eval $(call stamp_rule,$(TP)/stamps/8_eco,$(TP)/stamps/8_route flow/top/eco.tcl flow/common/vt_swap.tcl $(TOP_LAYOUT)))
 
-$(TP)/9_final.odb $(TP)/9_final.def $(TP)/9_final.v $(TP)/9_final.spef &: $(TP)/stamps/9_final | $(TP)/8_route.odb
-	$(call run_stage,$(TP)/logs/9_final.log,env $(TOP_LAYOUT_ENV) INPUT_DB=$(TP)/8_route.odb OUTPUT_DB=$(TP)/9_final.odb $(OPENROAD) flow/top/final.tcl)
+$(TP)/8_eco.odb: $(TP)/stamps/8_eco | $(TP)/8_route.odb
+	$(call run_stage,$(TP)/logs/8_eco.log,env $(TOP_LAYOUT_ENV) INPUT_DB=$(TP)/8_route.odb OUTPUT_DB=$@ $(OPENROAD) flow/top/eco.tcl)
+
+# FILL, NETLIST AND PARASITICS
+$(eval $(call stamp_rule,$(TP)/stamps/9_final,$(TP)/stamps/8_eco flow/top/final.tcl $(TOP_LAYOUT)))
+
+$(TP)/9_final.odb $(TP)/9_final.def $(TP)/9_final.v $(TP)/9_final.spef &: $(TP)/stamps/9_final | $(TP)/8_eco.odb
+	$(call run_stage,$(TP)/logs/9_final.log,env $(TOP_LAYOUT_ENV) INPUT_DB=$(TP)/8_eco.odb OUTPUT_DB=$(TP)/9_final.odb $(OPENROAD) flow/top/final.tcl)
 
 # GDS
 # The kit's cells, the partition's layout and the register file, whose cell stays empty since the kit has

@@ -1,0 +1,45 @@
+source $::env(FLOW_ROOT)/common/platform.tcl
+source $::env(FLOW_ROOT)/common/vt_swap.tcl
+source $::env(FLOW_ROOT)/top/settings.tcl
+source $::env(FLOW_ROOT)/top/corners.tcl
+source $::env(FLOW_ROOT)/top/report.tcl
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+
+# ECO SETTINGS
+# In ps. A swap for setup needs this much hold slack at the cell's outputs, and one for hold this much
+# setup slack.
+set eco_setup_margin 2
+set eco_hold_margin 3
+set eco_hold_guard 10
+set eco_setup_guard 12
+set eco_rounds 20
+set eco_slvt_limit 30            ;# percent of the cells, under the specification's 35
+
+read_db $::env(INPUT_DB)
+set_thread_count $::env(NUM_THREADS)
+read_top_libraries {SS FF}
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+free_scan_enable
+set_propagated_clock [all_clocks]
+
+# EXTRACTED TIMING
+set spef [file rootname $::env(OUTPUT_DB)]_before.spef
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef
+foreach corner {SS FF} { read_spef -corner $corner $spef }
+foreach corner {SS FF} {
+  puts [format "Before the ECO at %s: worst setup %.1f ps, worst hold %.1f ps" $corner [worst_slack max $corner] [worst_slack min $corner]]
+}
+
+# VT SWAPS
+# A swap between Vt flavours moves no cell and no wire, so the routed database needs no new routing and the
+# extracted values stay valid.
+set setup_swaps [vt_swap max SS $eco_setup_margin $eco_hold_guard $eco_rounds $eco_slvt_limit]
+set hold_swaps [vt_swap min FF $eco_hold_margin $eco_setup_guard $eco_rounds $eco_slvt_limit]
+puts "ECO: $setup_swaps swaps for setup, $hold_swaps for hold, SLVT [format %.2f [slvt_share]]% of the cells"
+
+# The session's timing after many swaps is not trusted for reports, so the final stage times the result
+# afresh.
+write_db $::env(OUTPUT_DB)
