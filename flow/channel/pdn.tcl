@@ -37,6 +37,49 @@ add_pdn_connect -grid macros -layers {M4 M5}
 # The rails reach the east and west die edges, where pdngen would draw pins of its own
 pdngen -dont_add_pins
 
+# STACKS CLEAR OF THE EAST PINS
+# The strap nearest the east edge runs under the east pins (M4, pin_length in from the edge), and its M2-to-M5
+# stacks put M4 landings on the pins of the rows that they share: 18 shorts that no router pass could mend
+# (11 passes). Those stacks go; each rail still meets a strap of its net every two strap pitches.
+set m4 [$tech findLayer M4]
+set clearance [dbu 0.05]
+set pin_boxes {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] eq $m4} { lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+    }
+  }
+}
+proc via_name {box} {
+  return [expr {[$box getTechVia] ne "NULL" ? [[$box getTechVia] getName] : [[$box getBlockVia] getName]}]
+}
+set removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set sites {}
+    foreach box [$swire getWires] {
+      if {![$box isVia] || ![regexp {^VIA(34|45)} [via_name $box]]} continue
+      foreach pin $pin_boxes {
+        lassign $pin x0 y0 x1 y1
+        if {[$box xMin] < $x1 + $clearance && $x0 - $clearance < [$box xMax] &&
+            [$box yMin] < $y1 + $clearance && $y0 - $clearance < [$box yMax]} {
+          dict set sites [$box getViaXY] 1
+        }
+      }
+    }
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [regexp {^VIA(23|34|45)} [via_name $box]] && [dict exists $sites [$box getViaXY]]} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+}
+puts "Vias removed from stacks under the east pins: $removed"
+if {$removed > 360} { error "$removed vias under the east pins: more than half of those on the strap nearest the edge" }
+
 # LANDING PINS
 # The supply pins are drawn only where the top's via stacks land: on every M5 strap, at the middle of each
 # landing pitch. The drop along a strap between landings is then the partition's own.

@@ -38,7 +38,9 @@ set hold_margin 5                ;# ps, for the flat timing's extra spread insid
 set hold_buffer_percent 6
 
 # ROUTING
-set route_iterations 64
+# The router met 20 violations in its third pass and then spent each further pass on shorts that it could
+# not mend, so the passes are capped where a clean run has long converged.
+set route_iterations 24
 
 # ECO
 set eco_hold_margin 3
