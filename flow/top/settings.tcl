@@ -53,5 +53,7 @@ set hold_buffer_limit 8.0        ;# percent: hold repair stops at this share of 
 # ROUTING
 set signal_layers M2-M7          ;# M1 stays for the cells' pins
 set route_adjustment 0.25        ;# share of each layer's tracks held back from global routing
-set route_iterations 64
+# The partition's router reached zero in six passes, and passes after that served only shorts that no pass
+# could mend, so the passes are capped where a clean run has long converged
+set route_iterations 24
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
