@@ -94,10 +94,12 @@ $(CH)/9_route.odb: $(CH)/stamps/9_route | $(CH)/8_global_route.odb
 
 # ECO ON THE ROUTED DATABASE
 # Setup and hold from extracted parasitics, repaired by Vt swaps that change no wire
-$(eval $(call stamp_rule,$(CH)/stamps/9_eco,$(CH)/stamps/9_route flow/channel/eco.tcl flow/common/vt_swap.tcl $(CHANNEL_SDC) $(CHANNEL_COMMON)))
+# (the swaps are chosen on an extracted copy and made on the routed database, whose patches extraction drops)
+$(eval $(call stamp_rule,$(CH)/stamps/9_eco,$(CH)/stamps/9_route flow/channel/eco.tcl flow/common/vt_swap.tcl flow/common/apply_swaps.tcl $(CHANNEL_SDC) $(CHANNEL_COMMON)))
 
 $(CH)/9_eco.odb: $(CH)/stamps/9_eco | $(CH)/9_route.odb
-	$(call run_stage,$(CH)/logs/9_eco.log,env $(CHANNEL_ENV) INPUT_DB=$(CH)/9_route.odb OUTPUT_DB=$@ $(OPENROAD) flow/channel/eco.tcl)
+	$(call run_stage,$(CH)/logs/9_eco.log,env $(CHANNEL_ENV) INPUT_DB=$(CH)/9_route.odb OUTPUT_DB=$(CH)/9_eco_extracted.odb SWAP_FILE=$(CH)/9_eco_swaps.tcl $(OPENROAD) flow/channel/eco.tcl)
+	$(call run_stage,$(CH)/logs/9_eco_apply.log,env $(CHANNEL_ENV) INPUT_DB=$(CH)/9_route.odb OUTPUT_DB=$@ SWAP_FILE=$(CH)/9_eco_swaps.tcl $(OPENROAD) flow/common/apply_swaps.tcl)
 
 # FILL, NETLIST AND PARASITICS
 $(eval $(call stamp_rule,$(CH)/stamps/10_final,$(CH)/stamps/9_eco flow/channel/final.tcl $(CHANNEL_COMMON)))

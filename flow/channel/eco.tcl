@@ -33,6 +33,7 @@ report_worst_slack -min
 report_tns -min
 
 # VT SWAPS
+set routed_masters [masters]
 # Resizing and buffering on the routed database stopped OpenROAD's resizer (RSZ-0074 on global routes that
 # the detailed routes no longer matched, then a crash in its unbuffer move, partition-route-3), and each
 # would route again. A swap between Vt flavours changes neither, so the extracted values stay valid.
@@ -40,6 +41,7 @@ set setup_swaps [vt_swap max SS $eco_setup_margin $eco_hold_guard $eco_rounds $e
 set hold_swaps [vt_swap min FF $eco_hold_margin $eco_setup_guard $eco_rounds $eco_slvt_limit]
 puts "ECO: $setup_swaps swaps for setup, $hold_swaps for hold, SLVT [format %.2f [slvt_share]]% of the cells"
 
-# The session's timing after many swaps is not trusted for reports (one test read -437.8 ps where a fresh
-# session read -2.5 ps on the written database), so the final stage times the result afresh.
-write_db $::env(OUTPUT_DB)
+# Extraction dropped the router's patches from this session's database, so only the swap list is written;
+# apply_swaps.tcl makes the swaps on the routed database (the session's timing after many swaps is not
+# trusted for reports either: one test read -437.8 ps where a fresh session read -2.5 ps).
+puts "ECO: [write_swaps $routed_masters $::env(SWAP_FILE)] swaps written to $::env(SWAP_FILE)"

@@ -134,3 +134,45 @@ proc vt_swap {delay scene target guard rounds slvt_limit} {
   }
   return $total
 }
+
+# Extraction drops the router's patches from the database, so the ECO session never writes its database: it
+# writes the swaps, and apply_swaps makes them on the routed database in a session of its own.
+proc masters {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] { dict set found [$inst getName] [[$inst getMaster] getName] }
+  return $found
+}
+
+proc write_swaps {before file_name} {
+  set file [open $file_name w]
+  puts $file "# instance, routed master, new master: Vt swaps of the ECO stage"
+  set count 0
+  dict for {name master} [masters] {
+    if {[dict get $before $name] ne $master} {
+      puts $file [list $name [dict get $before $name] $master]
+      incr count
+    }
+  }
+  close $file
+  return $count
+}
+
+proc apply_swaps {file_name} {
+  set block [ord::get_db_block]
+  set file [open $file_name]
+  set count 0
+  while {[gets $file line] >= 0} {
+    if {[string match #* $line]} continue
+    lassign $line name from to
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "swap list names $name, which the database lacks" }
+    if {[[$inst getMaster] getName] ne $from} { error "$name is [[$inst getMaster] getName], not $from" }
+    set master [[ord::get_db] findMaster $to]
+    if {$master eq "NULL"} { error "no master $to" }
+    if {![$inst swapMaster $master]} { error "$name: swap to $to refused" }
+    incr count
+  }
+  close $file
+  return $count
+}
+

@@ -34,12 +34,14 @@ foreach corner {SS FF} {
 }
 
 # VT SWAPS
+set routed_masters [masters]
 # A swap between Vt flavours moves no cell and no wire, so the routed database needs no new routing and the
 # extracted values stay valid.
 set setup_swaps [vt_swap max SS $eco_setup_margin $eco_hold_guard $eco_rounds $eco_slvt_limit]
 set hold_swaps [vt_swap min FF $eco_hold_margin $eco_setup_guard $eco_rounds $eco_slvt_limit]
 puts "ECO: $setup_swaps swaps for setup, $hold_swaps for hold, SLVT [format %.2f [slvt_share]]% of the cells"
 
-# The session's timing after many swaps is not trusted for reports, so the final stage times the result
-# afresh.
-write_db $::env(OUTPUT_DB)
+# Extraction dropped the router's patches from this session's database, so only the swap list is written;
+# apply_swaps.tcl makes the swaps on the routed database (the session's timing after many swaps is not
+# trusted for reports either: one test read -437.8 ps where a fresh session read -2.5 ps).
+puts "ECO: [write_swaps $routed_masters $::env(SWAP_FILE)] swaps written to $::env(SWAP_FILE)"

@@ -111,10 +111,12 @@ $(TP)/8_route.odb: $(TP)/stamps/8_route | $(TP)/7_global_route.odb
 
 # ECO ON THE ROUTED DATABASE
 # Setup and hold from extracted parasitics, repaired by Vt swaps that change no wire
-$(eval $(call stamp_rule,$(TP)/stamps/8_eco,$(TP)/stamps/8_route flow/top/eco.tcl flow/common/vt_swap.tcl $(TOP_LAYOUT)))
+# (the swaps are chosen on an extracted copy and made on the routed database, whose patches extraction drops)
+$(eval $(call stamp_rule,$(TP)/stamps/8_eco,$(TP)/stamps/8_route flow/top/eco.tcl flow/common/vt_swap.tcl flow/common/apply_swaps.tcl $(TOP_LAYOUT)))
 
 $(TP)/8_eco.odb: $(TP)/stamps/8_eco | $(TP)/8_route.odb
-	$(call run_stage,$(TP)/logs/8_eco.log,env $(TOP_LAYOUT_ENV) INPUT_DB=$(TP)/8_route.odb OUTPUT_DB=$@ $(OPENROAD) flow/top/eco.tcl)
+	$(call run_stage,$(TP)/logs/8_eco.log,env $(TOP_LAYOUT_ENV) INPUT_DB=$(TP)/8_route.odb OUTPUT_DB=$(TP)/8_eco_extracted.odb SWAP_FILE=$(TP)/8_eco_swaps.tcl $(OPENROAD) flow/top/eco.tcl)
+	$(call run_stage,$(TP)/logs/8_eco_apply.log,env $(TOP_LAYOUT_ENV) INPUT_DB=$(TP)/8_route.odb OUTPUT_DB=$@ SWAP_FILE=$(TP)/8_eco_swaps.tcl $(OPENROAD) flow/common/apply_swaps.tcl)
 
 # FILL, NETLIST AND PARASITICS
 $(eval $(call stamp_rule,$(TP)/stamps/9_final,$(TP)/stamps/8_eco flow/top/final.tcl $(TOP_LAYOUT)))
