@@ -236,9 +236,12 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    set layer [$shape getTechLayer]
+  # dbWire has no shape list in Tcl, so its path is decoded; vias take their bottom layer here
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} continue
+    set layer [$decoder getLayer]
     if {$layer ne "NULL" && [$layer getRoutingLevel] > [layer_number $top_layer]} { incr high_wires }
   }
 }

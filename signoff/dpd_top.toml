@@ -1,10 +1,12 @@
 include = "signoff/dpd_top.limits.toml"
 design = "designs/dpd_top.json"
 
-# The build root, as make's BUILD_ROOT, and the partition's build folder (-D build=... -D channel=...)
+# The build root, as make's BUILD_ROOT, and the partition's build folder and run (-D build=... -D channel=...)
 [vars]
 build = "build"
 channel = "build/dpd_channel"
+# The partition's whole run, whose DRC and LVS let the top's decks take its GDS as a checked block
+channel_report = "build/signoff/dpd_channel/report.json"
 
 [files]
 synth = "$build/dpd_top/1_synth.v"
@@ -30,6 +32,7 @@ name = "dpd_channel"
 lef = "$channel/dpd_channel.lef"
 gds = "$channel/dpd_channel.gds"
 lib = { slow = "$channel/dpd_channel_SS.lib", typical = "$channel/dpd_channel_TT.lib", fast = "$channel/dpd_channel_FF.lib" }
+report = "$channel_report"
 
 [power]
 # Flip-chip bumps from scripts/bump_sources.tcl on build/dpd_top/4_pdn.odb: 42 VDD and 42 VSS, 16-um pads
