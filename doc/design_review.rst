@@ -9,12 +9,12 @@ DR-10 and DR-11 were found later, in the specification's reset and
 datapath rules.
 Bench runs are those of the top-level testbench.
 Every bench run named below passes.
-DR-6, DR-8 and DR-9 rest on the first routed runs of both levels, whose
-router was capped at its first pass (partition-route-3, top-route-1,
-flat-timing-1). There the register file inputs met hold at FF by 10.3 ps
-flat, with hold buffers at 3.39% of the partition's area, and the
-partition's drop was 0.54%. The top's drop was not counted, and flat timing
-missed setup by 57.4 ps from a station into a back-row partition.
+DR-6, DR-8 and DR-9 rest on the routed runs of both levels
+(partition-route-5, top-route-2, flat-timing-2). There the register file
+inputs met hold at FF by 8.6 ps flat, with hold buffers at 3.38% of the
+partition's area, and the partition's drop was 0.644%. Flat timing missed
+setup by 1.6 ps from a station into a back-row partition and by 12.6 ps
+inside each partition.
 
 .. list-table::
    :header-rows: 1

@@ -128,3 +128,39 @@ so every figure that passes through them is an estimate.
      - not applicable
      - not applicable
      - insertion 495.2 ps and skew 91.6 ps at SS
+   * - `partition-route-4 <partition-route-4.rst>`_
+     - dpd_channel
+     - routed to 18 fixed shorts, stopped in the eleventh pass
+     - -42.8 at global route
+     - not kept
+     - +5.0 at global route
+     - 0
+     - 7,950 after the first pass, then 18 M4 shorts on the east pins
+     - not kept
+   * - `partition-route-5 <partition-route-5.rst>`_
+     - dpd_channel
+     - routed clean, Vt-swap ECO, extracted, GDS, views, whole sign-off (OPEN on setup)
+     - -12.6 at sign-off
+     - -30.8 at sign-off
+     - +2.0 at sign-off
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 5,316 um2 of cells, 56.1% of 11,234 um2, hold buffers 3.38%
+   * - `top-route-2 <top-route-2.rst>`_
+     - dpd_top
+     - routed on the partition's final views, Vt-swap ECO, extracted, GDS, whole sign-off
+     - met at sign-off (+8.1 in the final stage)
+     - 0
+     - -1.4 FF at sign-off
+     - 0
+     - 3 router violations after 24 passes
+     - 1,882 um2 of top cells, hold buffers 4.31%
+   * - `flat-timing-2 <flat-timing-2.rst>`_
+     - both levels, flat
+     - extracted, SS and FF, both modes
+     - -12.6 (inside a partition), -1.6 station to partition
+     - not kept
+     - -10.2 SS, -1.4 FF
+     - not applicable
+     - not applicable
+     - insertion 492.7 ps and skew 79.5 ps at SS

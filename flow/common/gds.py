@@ -24,7 +24,21 @@ for cell in layout.each_cell():
         cell.clear()
 
 # MERGE CELL LAYOUTS
+# A hardened block's GDS brings via cells of its own, and the reader adds the shapes of a cell that has
+# the name of one already read to that cell. The block's VIA_VIA45_1_2_58_58 (0.408-um M5) then widened the
+# top's via of the same name (0.12-um M5), and LVS found a short between VDD, VSS and two signals in the
+# west strip. A block's via cells therefore take the block's name first; kit cells keep theirs.
 for path in os.environ["GDS_FILES"].split():
+    block = pya.Layout()
+    block.read(path)
+    vias = [cell for cell in block.each_cell() if cell.name.startswith("VIA_")]
+    if vias:
+        prefix = block.top_cell().name + "_"
+        for cell in vias:
+            cell.name = prefix + cell.name
+        path = f"{os.environ['OUTPUT']}.{block.top_cell().name}.gds"
+        block.write(path)
+        print(f"{len(vias)} via cells of {block.top_cell().name} renamed with the prefix {prefix}")
     layout.read(path)
 
 merged = pya.Layout()
@@ -44,7 +58,7 @@ for cell in merged.each_cell():
     if cell.name != design and cell.parent_cells() == 0:
         print(f"ERROR: orphan cell {cell.name}")
         errors += 1
-via_cells = sum(1 for cell in merged.each_cell() if cell.name.startswith("VIA_"))
+via_cells = sum(1 for cell in merged.each_cell() if "VIA_" in cell.name)
 if via_cells == 0:
     print("ERROR: no via cell was read from the DEF")
     errors += 1
