@@ -125,3 +125,10 @@ In the west strip the widened via reached two signal wires beside a strap:
 
 The merge now gives a block's via cells the block's name first; the top's
 GDS, streamed again, holds only the 0.12-um shape there.
+
+LVS alone on the GDS streamed again (``--only lvs``, its own ``--out``):
+
+::
+
+   PASS  lvs          7 of 7 items passed, 486 s
+           note: traced to their pins, and not checked inside: dpd_channel

@@ -20,7 +20,9 @@ The partition routes clean, and its whole sign-off run is OPEN on setup
 alone: -12.6 ps at SS on three accumulator endpoints (partition-route-5).
 The top was placed, routed and repaired on that partition's views; it
 routes to three violations, and its misses are station slews across the
-front row and -1.4 ps of hold at FF (top-route-2).
+front row and -1.4 ps of hold at FF (top-route-2). Its LVS short came from
+the GDS merge and passes on the GDS streamed again; its whole run's DRC
+windows were still running when this was written.
 Every miss stands in `signoff/pending` with its figure.
 
 ## Targets
@@ -42,7 +44,7 @@ Figures come from commit `HEAD` of this branch and the runs named in
 | insertion / skew, flat | 590 ps / 100 ps | 492.7 / 79.5 ps at SS, 320.4 / 61.4 ps at FF | flat-timing-2, `make check-clock-tree` |
 | hold buffers | under 8% of cell area | partition 3.38%, top 4.31% | `make check-cells` on both routed levels |
 | SLVT share | at most 35% | partition 17.27%, top 10.30% | `make check-cells` |
-| static IR drop | 2% top, 1% partition | partition 0.644% (4.5 mV); top: see top-route-2 | partition-route-5 |
+| static IR drop | 2% top, 1% partition | partition 0.644% (4.5 mV), top 1.36% (9.5 mV) | partition-route-5, top-route-2 |
 | partition power at the workload | | 14.1 mW, 5.7 mW of it in the register files | partition-route-5 |
 | partition outline, frozen | 52% utilization | 87.048 x 129.600 um, 51.67% at floorplan, 56.1% routed | partition-cts-1, partition-route-5 |
 | die outline, frozen | 1.25:1 | 391.176 x 314.280 um (1.245:1) | top-cts-1 |
