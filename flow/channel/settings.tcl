@@ -42,9 +42,6 @@ set hold_buffer_percent 6
 # not mend, so the passes are capped where a clean run has long converged.
 set route_iterations 24
 
-# ECO
-set eco_hold_margin 3
-
 # FILL
 set fill_cells {DECAPx10_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx1_ASAP7_75t_
   FILLER_ASAP7_75t_ FILLERxp5_ASAP7_75t_}

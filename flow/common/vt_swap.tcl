@@ -8,6 +8,16 @@
 set vt_faster {_R _L _L _SL}
 set vt_slower {_SL _L _L _R}
 
+# ECO SETTINGS
+# In ps. A swap for setup needs eco_hold_guard of hold slack at the cell's outputs, and one for hold
+# eco_setup_guard of setup slack. Setup is met to eco_setup_margin and hold to eco_hold_margin.
+set eco_setup_margin 2
+set eco_hold_margin 3
+set eco_hold_guard 10
+set eco_setup_guard 12
+set eco_rounds 20
+set eco_slvt_limit 30            ;# percent of the cells, under the specification's 35
+
 # Instances on the clock network, from the clock ports through buffers, inverters and clock gates up to the
 # register and macro clock pins, which the ECO leaves alone
 proc clock_network_insts {} {
@@ -174,5 +184,19 @@ proc apply_swaps {file_name} {
   }
   close $file
   return $count
+}
+
+# The whole ECO on a session with extracted parasitics at SS and FF: setup swaps, then hold swaps, then
+# the swap list. A swap between Vt flavours moves no cell and no wire, so the extracted values stay valid.
+# Extraction dropped the router's patches from the session's database, so only the swap list is written,
+# and apply_swaps.tcl makes the swaps on the routed database (the session's own timing after many swaps is
+# not trusted for reports either: one test read -437.8 ps where a fresh session read -2.5 ps).
+proc vt_swap_eco {swap_file} {
+  global eco_setup_margin eco_hold_margin eco_hold_guard eco_setup_guard eco_rounds eco_slvt_limit
+  set routed_masters [masters]
+  set setup_swaps [vt_swap max SS $eco_setup_margin $eco_hold_guard $eco_rounds $eco_slvt_limit]
+  set hold_swaps [vt_swap min FF $eco_hold_margin $eco_setup_guard $eco_rounds $eco_slvt_limit]
+  puts "ECO: $setup_swaps swaps for setup, $hold_swaps for hold, SLVT [format %.2f [slvt_share]]% of the cells"
+  puts "ECO: [write_swaps $routed_masters $swap_file] swaps written to $swap_file"
 }
 

@@ -6,16 +6,6 @@ source $::env(FLOW_ROOT)/top/report.tcl
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 
-# ECO SETTINGS
-# In ps. A swap for setup needs this much hold slack at the cell's outputs, and one for hold this much
-# setup slack.
-set eco_setup_margin 2
-set eco_hold_margin 3
-set eco_hold_guard 10
-set eco_setup_guard 12
-set eco_rounds 20
-set eco_slvt_limit 30            ;# percent of the cells, under the specification's 35
-
 read_db $::env(INPUT_DB)
 set_thread_count $::env(NUM_THREADS)
 read_top_libraries {SS FF}
@@ -34,14 +24,4 @@ foreach corner {SS FF} {
 }
 
 # VT SWAPS
-set routed_masters [masters]
-# A swap between Vt flavours moves no cell and no wire, so the routed database needs no new routing and the
-# extracted values stay valid.
-set setup_swaps [vt_swap max SS $eco_setup_margin $eco_hold_guard $eco_rounds $eco_slvt_limit]
-set hold_swaps [vt_swap min FF $eco_hold_margin $eco_setup_guard $eco_rounds $eco_slvt_limit]
-puts "ECO: $setup_swaps swaps for setup, $hold_swaps for hold, SLVT [format %.2f [slvt_share]]% of the cells"
-
-# Extraction dropped the router's patches from this session's database, so only the swap list is written;
-# apply_swaps.tcl makes the swaps on the routed database (the session's timing after many swaps is not
-# trusted for reports either: one test read -437.8 ps where a fresh session read -2.5 ps).
-puts "ECO: [write_swaps $routed_masters $::env(SWAP_FILE)] swaps written to $::env(SWAP_FILE)"
+vt_swap_eco $::env(SWAP_FILE)
