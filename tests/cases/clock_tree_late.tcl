@@ -42,9 +42,11 @@ puts "$copy clock pin behind $buffers x $buffer_cell on $clock_net: $::env(OUTPU
 # The first buffer takes the copy's place on the extracted clock net, and each new net is a short lumped wire
 if {[info exists ::env(TOP_SPEF)] && $::env(TOP_SPEF) ne ""} {
   set spef [slurp $::env(TOP_SPEF)]
+  # A routed SPEF names the copy through its name map
   set pin "$copy:clk"
+  if {[regexp -line "^\\*(\\d+) [string map {[ \\[ ] \\]} $copy]\$" $spef -> index]} { set pin "*$index:clk" }
   if {[string first "*I $pin I" $spef] < 0} { error "$pin is not in $::env(TOP_SPEF)" }
-  regsub -all "\\*I $pin I \\*D \\S+" $spef "*I late_buffer_1:A I *D $buffer_cell" spef
+  regsub -all "\\*I [string map {* \\*} $pin] I \\*D \\S+" $spef "*I late_buffer_1:A I *D $buffer_cell" spef
   set spef [string map [list "$pin " "late_buffer_1:A " "$pin\n" "late_buffer_1:A\n"] $spef]
   set units [regexp -inline {\*C_UNIT \S+ \S+} $spef]
   set farads [expr {[lindex $units 0 2] eq "PF" ? 0.001 : 1.0}]
