@@ -15,3 +15,20 @@ dpd_channel,setup_slack_ns,-0.012564
 dpd_channel,synth_cells,32533
 dpd_channel,timed_endpoints,22606
 dpd_channel,wire_length_um,156875
+dpd_top,bench_latency_cycles,20
+dpd_top,bench_samples_per_cycle,1
+dpd_top,bench_window_end_ns,21215.5
+dpd_top,bench_window_start_ns,13356.4
+dpd_top,cell_area_um2,1881.55
+dpd_top,core_area_um2,121555
+dpd_top,die_area_um2,122939
+dpd_top,excepted_endpoints,368
+dpd_top,exceptions,15
+dpd_top,hold_slack_ns,-0.001356
+dpd_top,max_delays_ns,9.8138
+dpd_top,period_ns,0.8138
+dpd_top,power_mw,119.609
+dpd_top,setup_slack_ns,0.014488
+dpd_top,synth_cells,11450
+dpd_top,timed_endpoints,11094
+dpd_top,wire_length_um,252322

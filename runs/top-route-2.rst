@@ -85,13 +85,12 @@ Sign-off
 ``signoff run signoff/dpd_top.toml -D build=build/pass4 -D
 channel=build/pass4/dpd_channel -D
 channel_report=build/pass4/signoff_channel2/report.json -j 6 --record``,
-whole, started on the GDS of the final stage.
-Every check but DRC and the record had reported when this was written;
-the DRC deck then ran window by window (256 windows, 24 done in the first
-ten minutes):
+whole, started on the GDS of the final stage, took 4,780 s (most of it
+the DRC deck on 256 of the die's 1,280 windows) and ended:
 
 ::
 
+   SIGNOFF FAIL dpd_top (not signed off): 23 passed; failed: drc, lvs, electrical; open: routing, slack, levels
    FAIL  electrical   7 of 13 items passed
            fail slew/func/SS: 102 pins over; worst _11184_/A 0.5341 ns (at most 0.32), _11189_/A 0.5171 ns (at most 0.32)
    OPEN  slack        28 of 30 items passed
@@ -100,8 +99,11 @@ ten minutes):
            fail rules/Metal_Spacing/M5: 3 (the router's three, at y = 183.383 um)
    FAIL  lvs          6 of 7 items passed
            fail shorts: 1 shorts: VDD to VSS to _00665_ to _00782_ (the database has no metal on M5 at 4.364 157.140 um)
-   PASS  grid, ir (1.36% on VDD, 9.5 mV), power, placement, macros, clocks, sdc, constrained, exceptions,
-         crossings, equiv, rtl, structure, corners, parasitics, bench, coverage, gatesim
+   FAIL  drc          3 of 9 items passed
+           fail rule/M4.W.3: 700, rule/M5.AUX.3: 33938, rule/M5.S.1: 1152, rule/M5.S.2: 22, rule/M5.W.3: 27155, rule/M6.W.3: 4
+   OPEN  levels       the partition's run says OPEN
+   PASS  grid, ir (1.36% on VDD, 9.5 mV), power (119.6 mW), placement, macros, clocks, sdc, constrained,
+         exceptions, crossings, equiv, rtl, structure, corners, parasitics, bench, coverage, mutants, gatesim, goals
 
 Electrical failed outside the pending list because its row (scan_enable,
 top-route-1) had been taken out as fixed before the run, and the new slew
@@ -125,6 +127,10 @@ In the west strip the widened via reached two signal wires beside a strap:
 
 The merge now gives a block's via cells the block's name first; the top's
 GDS, streamed again, holds only the 0.12-um shape there.
+The DRC deck ran on the GDS with that fault, in which every one of the
+top's stacks of that via carries the partition's 0.408-um M5 and its M4
+landing; the width, bend and spacing markers on M4 and M5 fit that, but we
+have not yet run the deck on the GDS streamed again, so DRC stays open.
 
 LVS alone on the GDS streamed again (``--only lvs``, its own ``--out``):
 

@@ -21,8 +21,8 @@ alone: -12.6 ps at SS on three accumulator endpoints (partition-route-5).
 The top was placed, routed and repaired on that partition's views; it
 routes to three violations, and its misses are station slews across the
 front row and -1.4 ps of hold at FF (top-route-2). Its LVS short came from
-the GDS merge and passes on the GDS streamed again; its whole run's DRC
-windows were still running when this was written.
+the GDS merge and passes on the GDS streamed again; its DRC ran on the GDS
+with that fault and has not yet run on the new one.
 Every miss stands in `signoff/pending` with its figure.
 
 ## Targets
@@ -51,7 +51,7 @@ Figures come from commit `HEAD` of this branch and the runs named in
 | channels between partitions | at most 12 um | 11.88 um between columns; rows abut | floorplan check on both routed levels |
 | scan chains | 18 at the die, every flop on a chain | 2,691 and 2,690 flops in each partition, 2,060 and 104 in the top, all shifting | `make check-scan` on the routed netlists |
 | control outputs after reset | never unknown | none unknown, every channel disabled and enabled | `make check-four-state` |
-| routing, DRC, LVS | clean | partition clean (0 router violations, DRC and LVS pass); top: 3 router violations | partition-route-5, top-route-2 |
+| routing, DRC, LVS | clean | partition clean (0 router violations, DRC and LVS pass); top: 3 router violations, LVS pass, DRC open | partition-route-5, top-route-2 |
 
 ## Build and test
 
