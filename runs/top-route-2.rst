@@ -138,3 +138,25 @@ LVS alone on the GDS streamed again (``--only lvs``, its own ``--out``):
 
    PASS  lvs          7 of 7 items passed, 486 s
            note: traced to their pins, and not checked inside: dpd_channel
+
+DRC alone on the GDS streamed again (``--only drc -j 12``, its own
+``--out``, 2,261 s): the M5 markers are gone, and two rules remain, in
+256 of the die's 1,280 windows:
+
+::
+
+   OPEN  drc          3 of 5 items passed
+           fail rule/M4.W.3: 700 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+                at (7.01, 191.86), (6.60, 191.86), (9.71, 192.62) and 697 more
+           fail rule/M6.W.3: 4 of 'M6 vertical width may not be an even integer multiple of its minimum width'
+                at (296.30, 183.95) and 3 more
+
+Every M4.W.3 marker is 0.096 um tall and lies in a partition's register
+file column (x of 5 to 10 um in column 0, about 185 um in the mirrored
+column 1): the M4 landing of the partition's macro-grid vias
+(``VIA45_1_7_58_58``, M4 from -48 to +48 nm), four minimum widths high.
+The partition's own run drew 36 of its 117 windows and met none of them.
+The M6.W.3 markers lie on the H-tree's east bar, whose double-width rule
+makes every vertical M6 jog two minimum widths wide.
+Both are the next flow changes: the macro grid's vias with one row of cuts,
+and the H-tree's rule at an odd multiple of the minimum width.
