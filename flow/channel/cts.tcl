@@ -104,7 +104,7 @@ report_worst_slack -min
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} > $report_dir/7_cts_before_repair.rpt
 
 # REPAIR
-repair_timing -setup -repair_tns $repair_tns_percent
+repair_timing -setup -repair_tns $repair_tns_percent -setup_margin $setup_margin
 detailed_placement
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

@@ -35,6 +35,9 @@ set cluster_diameter 40
 set macro_branch_levels 3        ;# tree buffers between the register files' branch point and the flip-flops' leaf nets
 set macro_branch_buffer BUFx4_ASAP7_75t_L
 set hold_margin 5                ;# ps, for the flat timing's extra spread inside a partition
+# ps. Setup read -0.35 ps after the tree's repair and -14.3 ps on the routed wires (partition-route-5), so
+# the tree's repair aims this far above zero
+set setup_margin 20
 set hold_buffer_percent 6
 
 # ROUTING

@@ -29,7 +29,7 @@ estimate_parasitics -global_routing
 # the repair out, for a run against placeholder partition views.
 set skip_repair [expr {[info exists ::env(SKIP_REPAIR)] && $::env(SKIP_REPAIR)}]
 if {!$skip_repair && ([worst_slack max SS] < 0 || [worst_slack min SS] < 0 || [worst_slack min FF] < 0)} {
-  repair_design
+  repair_design -slew_margin $slew_margin
   repair_timing -setup -repair_tns 100
   if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit} message]} {
     puts "Hold repair stopped: $message"

@@ -39,7 +39,7 @@ buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 
 # REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 detailed_placement -max_displacement $legalize_reach
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100

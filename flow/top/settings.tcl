@@ -28,6 +28,10 @@ set m9_resistance 8.9e-3
 
 # PLACEMENT
 set place_density 0.45
+# percent. The stations' outputs into the back row cross the front row, where no repeater may stand, and
+# came out at up to 534 ps of slew against 320 on the extracted wires (top-route-2), above the estimate
+# that repair_design sized their drivers for
+set slew_margin 30
 set legalize_reach 160           ;# um; the global placer leaves a few cells over a partition, up to half its height from a row
 
 # CLOCK TREE
