@@ -88,8 +88,16 @@ Weaknesses that the checks show or that we found by reasoning:
   low, and the command capture condition of the register logic.
 - The partition's setup misses by 12.6 ps on an accumulator carry chain that
   is SLVT throughout; setup read -0.35 ps after the clock tree and -42.8 ps
-  at global route, where the flow repairs hold only. A setup margin in the
-  clock tree stage's repair is the next step (partition-route-5).
+  at global route, where the flow repairs hold only (partition-route-5). The
+  clock tree stage now repairs to 20 ps above zero, which read -25.2 ps at
+  global route; no routed run has that change yet.
+- The top's placement and global route now size drivers with a 30% slew
+  margin for the station outputs into the back row; no run has that change
+  yet.
+- The top's DRC finds the partition's macro-grid vias (0.096-um M4 landings,
+  an even multiple of the minimum width) and the H-tree's double-width M6
+  jogs (M4.W.3, M6.W.3); the partition's own run drew windows that missed
+  the first (top-route-2).
 - The ECO changes Vt flavours only, so it moves no cell and routes nothing
   again; it cannot size a cell or add a buffer. OpenROAD's resizer stopped
   on the routed database when it could (RSZ-0074, then a crash in its
