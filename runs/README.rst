@@ -164,3 +164,12 @@ so every figure that passes through them is an estimate.
      - not applicable
      - not applicable
      - insertion 492.7 ps and skew 79.5 ps at SS
+   * - `partition-route-6 <partition-route-6.rst>`_
+     - dpd_channel
+     - routed clean with the setup margin at the clock tree, Vt-swap ECO, extracted, GDS
+     - +2.21 in the final stage
+     - 0 in the final stage
+     - +1.60 FF in the final stage
+     - 0
+     - 0 router violations
+     - SLVT 18.44% of the cells

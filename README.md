@@ -89,8 +89,10 @@ Weaknesses that the checks show or that we found by reasoning:
 - The partition's setup misses by 12.6 ps on an accumulator carry chain that
   is SLVT throughout; setup read -0.35 ps after the clock tree and -42.8 ps
   at global route, where the flow repairs hold only (partition-route-5). The
-  clock tree stage now repairs to 20 ps above zero, which read -25.2 ps at
-  global route; no routed run has that change yet.
+  clock tree stage now repairs to 20 ps above zero: routed with it, the
+  partition met setup (+2.21 ps at SS) and hold (+1.60 ps at FF) in the
+  flow's final stage after two Vt swaps (partition-route-6), which has no
+  sign-off run yet and no top built on it.
 - The top's placement and global route now size drivers with a 30% slew
   margin for the station outputs into the back row; no run has that change
   yet.
