@@ -36,9 +36,21 @@ The worst setup path is still the accumulator's carry chain
 (``u_filter.low_stage13[33]`` to ``u_filter.accumulator[59]``, +2.21 ps);
 the worst hold path is a shift register stage of the sample delay
 (+1.60 ps at FF).
-The partition's whole sign-off run on this build was started at the end of
-the session and is not recorded here; the top has not been rebuilt on
-this partition.
+Whole sign-off run on this build (``signoff run signoff/dpd_channel.toml
+-D build=build/pass6 -j 14``): every check passed; the run failed only on
+the pending row of partition-route-5's setup miss, which nothing failed
+under any more, and the row came out:
+
+::
+
+   FAIL  slack        36 of 37 items passed
+           fail pending/*: nothing fails under the pending row dpd_channel:slack: remove the row
+   PASS  electrical, lvs, routing, drc (36 of 117 windows), power, ir, grid, clocks, sdc, constrained,
+         exceptions, crossings, equiv, rtl, structure, bench, coverage, mutants, gatesim, macros, record
+   SIGNOFF FAIL dpd_channel (not signed off): 27 passed; failed: slack
+
+The top has not been rebuilt on this partition.
+
 
 .. image:: images/partition-route-6.png
    :width: 300
