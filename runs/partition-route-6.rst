@@ -49,6 +49,13 @@ under any more, and the row came out:
          exceptions, crossings, equiv, rtl, structure, bench, coverage, mutants, gatesim, macros, record
    SIGNOFF FAIL dpd_channel (not signed off): 27 passed; failed: slack
 
+With the row out, the same command with ``--record`` gave:
+
+::
+
+   SIGNOFF PASS dpd_channel: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+(power 14.15 mW, cell area 5,335.2 um2, wire 157,210 um).
 The top has not been rebuilt on this partition.
 
 

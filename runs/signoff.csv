@@ -3,18 +3,18 @@ dpd_channel,bench_latency_cycles,20
 dpd_channel,bench_samples_per_cycle,1
 dpd_channel,bench_window_end_ns,21215.5
 dpd_channel,bench_window_start_ns,13356.4
-dpd_channel,cell_area_um2,5315.71
+dpd_channel,cell_area_um2,5335.16
 dpd_channel,core_area_um2,11234.4
 dpd_channel,die_area_um2,11281.4
 dpd_channel,excepted_endpoints,0
 dpd_channel,exceptions,2
-dpd_channel,hold_slack_ns,0.002031
+dpd_channel,hold_slack_ns,0.001596
 dpd_channel,period_ns,0.8138
-dpd_channel,power_mw,14.0989
-dpd_channel,setup_slack_ns,-0.012564
+dpd_channel,power_mw,14.1467
+dpd_channel,setup_slack_ns,0.000824
 dpd_channel,synth_cells,32533
 dpd_channel,timed_endpoints,22606
-dpd_channel,wire_length_um,156875
+dpd_channel,wire_length_um,157205
 dpd_top,bench_latency_cycles,20
 dpd_top,bench_samples_per_cycle,1
 dpd_top,bench_window_end_ns,21215.5

@@ -91,9 +91,8 @@ Weaknesses that the checks show or that we found by reasoning:
   at global route, where the flow repairs hold only (partition-route-5). The
   clock tree stage now repairs to 20 ps above zero: routed with it, the
   partition met setup (+2.21 ps at SS) and hold (+1.60 ps at FF) in the
-  flow's final stage after two Vt swaps (partition-route-6); its whole
-  sign-off run passed every check and failed only on the pending row of
-  the old setup miss, since taken out. No top is built on it yet.
+  flow's final stage after two Vt swaps, and its whole sign-off run gives
+  SIGNOFF PASS (partition-route-6). No top is built on it yet.
 - The top's placement and global route now size drivers with a 30% slew
   margin for the station outputs into the back row; no run has that change
   yet.
