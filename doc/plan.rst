@@ -519,7 +519,10 @@ partition clock pins across the 12-um channel.
 Every buffer stands in a channel at a branch point, or at the pin in the
 south strip.
 The branches are matched in length and in load, and the wires follow a
-double-width, double-spacing rule.
+double-spacing rule at double width on M7 and three widths on M6: the
+deck allows a short piece of a horizontal layer only at an odd multiple of
+the minimum width (M6.W.3), which the router's double-width M6 jogs broke
+in top-route-2.
 With the trial floorplan the segments are:
 
 .. list-table::

@@ -155,12 +155,16 @@ foreach {side west east} {west 0 1 east 2 3} {
 }
 
 # ROUTING RULE
-# Double width and double spacing on M6 and M7. Repair and the tree builder leave the tree alone.
+# Double spacing on M6 and M7, and at least double width. The deck allows no piece of a horizontal layer
+# shorter than 0.64 um whose height is an even multiple of the minimum width (M6.W.3), and the router's short
+# M6 jogs at double width broke it four times at the east bar (top-route-2): a horizontal layer takes three
+# widths. Repair and the tree builder leave the tree alone.
 set widths {}
 set spacings {}
 foreach layer_name [split $htree_layers -] {
   set layer [$tech findLayer $layer_name]
-  lappend widths $layer_name [expr {2 * [um [$layer getWidth]]}]
+  set factor [expr {[$layer getDirection] eq "HORIZONTAL" ? 3 : 2}]
+  lappend widths $layer_name [expr {$factor * [um [$layer getWidth]]}]
   lappend spacings $layer_name [expr {2 * [um [$layer getSpacing]]}]
 }
 create_ndr -name htree -width $widths -spacing $spacings
