@@ -37,11 +37,60 @@ add_pdn_connect -grid macros -layers {M4 M5}
 # The rails reach the east and west die edges, where pdngen would draw pins of its own
 pdngen -dont_add_pins
 
+# MACRO-GRID LANDINGS
+# The register files' M4 rails are 0.096 um tall, four minimum widths, and pdngen's M4-to-M5 vias on them take
+# the rail's height. The deck allows no M4 piece shorter than 0.48 um whose height is an even multiple of the
+# minimum width (M4.W.3): 700 such landings in the windows of top-route-2. Each via whose M4 has an even height
+# is replaced by one whose M4 is one minimum width less, an odd multiple, still inside the rail.
+set m4 [$tech findLayer M4]
+set m4_width [$m4 getWidth]
+set replacements {}
+set replaced 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set boxes {}
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [$box getBlockVia] ne "NULL"} { lappend boxes $box }
+    }
+    foreach box $boxes {
+      set via [$box getBlockVia]
+      set params [$via getViaParams]
+      if {[[$params getBottomLayer] getName] ne "M4"} continue
+      set rows [$params getNumCutRows]
+      set height [expr {$rows * [$params getYCutSize] + ($rows - 1) * [$params getYCutSpacing] \
+        + 2 * [$params getYBottomEnclosure]}]
+      if {$height % $m4_width != 0 || ($height / $m4_width) % 2 != 0} continue
+      set enclosure [expr {[$params getYBottomEnclosure] - $m4_width / 2}]
+      if {$enclosure < 0} { error "[$via getName]: M4 landing [um $height] um tall, too short to take in" }
+      set name "[$via getName]_M4H[expr {$height - $m4_width}]"
+      if {![dict exists $replacements $name]} {
+        set new_via [odb::dbVia_create $block $name]
+        set rule [$via getViaGenerateRule]
+        if {$rule ne "NULL"} { $new_via setViaGenerateRule $rule }
+        $params setYBottomEnclosure $enclosure
+        $new_via setViaParams $params
+        dict set replacements $name $new_via
+      }
+      lassign [$box getViaXY] x y
+      odb::dbSBox_create $swire [dict get $replacements $name] $x $y [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      incr replaced
+    }
+  }
+}
+puts "Macro-grid vias with an M4 landing of an even number of widths replaced: $replaced ([dict keys $replacements])"
+foreach via [dict values $replacements] {
+  foreach box [$via getBoxes] {
+    if {[$box getTechLayer] ne $m4} continue
+    set height [expr {[$box yMax] - [$box yMin]}]
+    if {($height / $m4_width) % 2 == 0} { error "[$via getName]: M4 landing still [um $height] um tall" }
+  }
+}
+
 # STACKS CLEAR OF THE EAST PINS
 # The strap nearest the east edge runs under the east pins (M4, pin_length in from the edge), and its M2-to-M5
 # stacks put M4 landings on the pins of the rows that they share: 18 shorts that no router pass could mend
 # (11 passes). Those stacks go; each rail still meets a strap of its net every two strap pitches.
-set m4 [$tech findLayer M4]
 set clearance [dbu 0.05]
 set pin_boxes {}
 foreach bterm [$block getBTerms] {

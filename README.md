@@ -99,7 +99,9 @@ Weaknesses that the checks show or that we found by reasoning:
 - The top's DRC finds the partition's macro-grid vias (0.096-um M4 landings,
   an even multiple of the minimum width) and the H-tree's double-width M6
   jogs (M4.W.3, M6.W.3); the partition's own run drew windows that missed
-  the first (top-route-2).
+  the first (top-route-2). The partition's power-grid stage now replaces
+  those vias with ones whose M4 is 0.072 um tall (220 of them), and the
+  H-tree takes three widths on M6; no routed run has either change yet.
 - The ECO changes Vt flavours only, so it moves no cell and routes nothing
   again; it cannot size a cell or add a buffer. OpenROAD's resizer stopped
   on the routed database when it could (RSZ-0074, then a crash in its
