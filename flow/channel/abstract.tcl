@@ -5,8 +5,40 @@ set view $::env(VIEW)
 set output $::env(OUTPUT)
 
 # LEF ABSTRACT
+# -bloat_occupied_layers ends each layer's obstruction at the last shape, 0.247 um short of the north edge, where
+# the north pins run on. In the top, whose rows abut, the router then ended wires on those pins in that strip,
+# 60 nm from the obstruction: three M5 spacing violations that no pass mended (top-route-2). Each layer's
+# obstruction is taken to the whole outline, as it already reaches the other three edges.
 if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $output
+  set die [[ord::get_db_block] getDieArea]
+  set width [format %.3f [um [$die dx]]]
+  set height [format %.3f [um [$die dy]]]
+  set file [open $output]
+  set lines [split [read $file] "\n"]
+  close $file
+  set in_obs 0
+  set widened 0
+  set out {}
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} { set in_obs 1 }
+    if {$in_obs && [regexp {^\s*END\s*$} $line]} { set in_obs 0 }
+    if {$in_obs && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> indent x0 y0 x1 y1]} {
+      if {$x0 != 0 || $y0 != 0 || $x1 > $width || $y1 > $height} {
+        error "obstruction $x0 $y0 $x1 $y1 does not start at the origin inside the $width x $height outline"
+      }
+      set line "${indent}RECT  0 0 $width $height ;"
+      incr widened
+    } elseif {$in_obs && [regexp {RECT|POLYGON} $line]} {
+      error "obstruction line not read: $line"
+    }
+    lappend out $line
+  }
+  if {!$widened} { error "no obstruction in $output" }
+  set file [open $output w]
+  puts -nonewline $file [join $out "\n"]
+  close $file
+  puts "Obstructions taken to the $width x $height outline: $widened layers"
   exit
 }
 
