@@ -64,3 +64,33 @@ proc estimate_clock_parasitics {} {
   set_wire_rc -clock -layers [split $htree_layers -]
   sta::delays_invalid
 }
+
+# HOLD ON PARTITION OUTPUTS
+# A partition's timing view has one clock-to-output arc, the late one (written with the late derate), for
+# early and late paths alike. The top therefore reads hold from a partition output better than flat timing
+# does: g_channel[4].monitor_q[15] had +41.1 ps at SS and +35.7 at FF on the views, and -10.2 and +3.8 flat
+# (flat-timing-2), where the partition's early clock-to-output was 0.85 (SS) and 0.80 (FF) of the view's
+# before the top's own early derate. For the flow's hold repair, the partitions' cell arcs take the lower of
+# those as their early derate; the reports and sign-off keep the SDC's.
+proc partition_instances {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend names [$inst getName] }
+  }
+  if {![llength $names]} { error "no partition instance in the top" }
+  return [get_cells $names]
+}
+
+proc derate_partition_early_arcs {} {
+  global partition_early_derate
+  set_timing_derate -early $partition_early_derate -cell_delay [partition_instances]
+  puts "Early derate $partition_early_derate on the partitions' arcs, for hold repair"
+}
+
+# The SDC's derates again, with the partitions' early one gone
+proc restore_constraints {} {
+  unset_timing_derate
+  read_constraints $::env(SDC_FILE)
+  free_scan_enable
+  set_propagated_clock [all_clocks]
+}

@@ -52,6 +52,7 @@ set west_leaf_size 12            ;# west flip-flops a leaf buffer
 # Mean clock-pin-to-flop arrival inside a partition (ps), used until the partition run reports its own
 set partition_insertion {SS 250.0 FF 140.0}
 set hold_margin 10.0             ;# ps, for the few ps that flat timing reads worse than the views
+set partition_early_derate 0.80  ;# hold repair only: the partitions' early clock-to-output against their views (flat-timing-2); see corners.tcl
 set hold_buffer_limit 8.0        ;# percent: hold repair stops at this share of the instances; the report gives the area share
 
 # ROUTING
