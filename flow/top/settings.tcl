@@ -28,10 +28,12 @@ set m9_resistance 8.9e-3
 
 # PLACEMENT
 set place_density 0.45
-# percent. The stations' outputs into the back row cross the front row, where no repeater may stand, and
-# came out at up to 534 ps of slew against 320 on the extracted wires (top-route-2), above the estimate
-# that repair_design sized their drivers for
-set slew_margin 30
+# Slew margin of repair_design, in percent. The stations' outputs into the back row cross the front row,
+# where no repeater may stand, and came out at up to 534 ps of slew against 320 on the extracted wires
+# (top-route-2), above the estimate that repair_design sized their drivers for. At 30% the extracted wires
+# still kept 26 pins over, worst 501 ps, on link hops between partitions and a 305-um scan input along the
+# south strip (top-route-3).
+set slew_margin 50
 set legalize_reach 160           ;# um; the global placer leaves a few cells over a partition, up to half its height from a row
 
 # CLOCK TREE
@@ -51,7 +53,10 @@ set west_leaf_cell BUFx8_ASAP7_75t_L
 set west_leaf_size 12            ;# west flip-flops a leaf buffer
 # Mean clock-pin-to-flop arrival inside a partition (ps), used until the partition run reports its own
 set partition_insertion {SS 250.0 FF 140.0}
-set hold_margin 10.0             ;# ps, for the few ps that flat timing reads worse than the views
+# ps. Hold at FF lost 11 to 15 ps from global route to the extracted wires (top-route-2, top-route-3), where
+# the south inputs' flip-flops sit on the free-running branch, 39 ps after the mean arrival that the port
+# delays count from
+set hold_margin 20.0
 set partition_early_derate 0.80  ;# hold repair only: the partitions' early clock-to-output against their views (flat-timing-2); see corners.tcl
 set hold_buffer_limit 8.0        ;# percent: hold repair stops at this share of the instances; the report gives the area share
 
