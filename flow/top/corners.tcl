@@ -65,7 +65,7 @@ proc estimate_clock_parasitics {} {
   sta::delays_invalid
 }
 
-# HOLD ON PARTITION OUTPUTS
+# HOLD REPAIR CONSTRAINTS
 # A partition's timing view has one clock-to-output arc, the late one (written with the late derate), for
 # early and late paths alike. The top therefore reads hold from a partition output better than flat timing
 # does: g_channel[4].monitor_q[15] had +41.1 ps at SS and +35.7 at FF on the views, and -10.2 and +3.8 flat
@@ -81,14 +81,49 @@ proc partition_instances {} {
   return [get_cells $names]
 }
 
-proc derate_partition_early_arcs {} {
-  global partition_early_derate
-  set_timing_derate -early $partition_early_derate -cell_delay [partition_instances]
-  puts "Early derate $partition_early_derate on the partitions' arcs, for hold repair"
+# The SDC's hold uncertainty, which an uncertainty at a pin replaces
+proc sdc_hold_uncertainty {} {
+  set file [open $::env(SDC_FILE)]
+  set text [read $file]
+  close $file
+  if {![regexp -line {^set_clock_uncertainty -hold ([0-9.]+) \[all_clocks\]$} $text -> value]} {
+    error "$::env(SDC_FILE) sets no hold uncertainty for all clocks"
+  }
+  return $value
 }
 
-# The SDC's derates again, with the partitions' early one gone
+# Clock pins of the top's flip-flops that a set of pins reaches
+proc capturing_clock_pins {from} {
+  set sinks {}
+  foreach end [get_fanout -from $from -endpoints_only -flat] {
+    if {[get_property $end direction] ne "input"} continue
+    set cell [get_cells -of_objects $end]
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_name $pin] eq "CLK"} { dict set sinks $pin 1 }
+    }
+  }
+  return [dict keys $sinks]
+}
+
+# Constraints for the flow's hold repair only: the partitions' early derate, and more hold uncertainty at the
+# flip-flops behind the south inputs (see the settings)
+proc hold_repair_constraints {} {
+  global partition_early_derate south_input_hold_extra south_input_ports hold_repair_pins
+  set_timing_derate -early $partition_early_derate -cell_delay [partition_instances]
+  set pins [capturing_clock_pins [get_ports $south_input_ports]]
+  if {![llength $pins]} { error "no flip-flop behind the south inputs" }
+  set uncertainty [expr {[sdc_hold_uncertainty] + $south_input_hold_extra}]
+  set_clock_uncertainty -hold $uncertainty $pins
+  set hold_repair_pins $pins
+  puts "Hold repair: early derate $partition_early_derate on the partitions' arcs, hold uncertainty\
+    $uncertainty ps at [llength $pins] flip-flops behind the south inputs"
+}
+
+# The SDC's derates and uncertainties again, with the hold repair's gone
 proc restore_constraints {} {
+  global hold_repair_pins
+  unset_clock_uncertainty -hold $hold_repair_pins
   unset_timing_derate
   read_constraints $::env(SDC_FILE)
   free_scan_enable

@@ -196,7 +196,7 @@ set_propagated_clock [all_clocks]
 estimate_clock_parasitics
 repair_timing -setup -repair_tns 100
 # Hold repair stops at the buffer limit (RSZ-0060) and leaves the rest to the report
-derate_partition_early_arcs
+hold_repair_constraints
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit} message]} {
   puts "Hold repair stopped: $message"
 }

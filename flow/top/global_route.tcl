@@ -28,7 +28,7 @@ estimate_parasitics -global_routing
 # edge usage of 65535, an underflow), so the design is routed afresh after it instead. SKIP_REPAIR=1 leaves
 # the repair out, for a run against placeholder partition views.
 set skip_repair [expr {[info exists ::env(SKIP_REPAIR)] && $::env(SKIP_REPAIR)}]
-derate_partition_early_arcs
+hold_repair_constraints
 if {!$skip_repair && ([worst_slack max SS] < 0 || [worst_slack min SS] < 0 || [worst_slack min FF] < 0)} {
   repair_design -slew_margin $slew_margin
   repair_timing -setup -repair_tns 100

@@ -53,10 +53,13 @@ set west_leaf_cell BUFx8_ASAP7_75t_L
 set west_leaf_size 12            ;# west flip-flops a leaf buffer
 # Mean clock-pin-to-flop arrival inside a partition (ps), used until the partition run reports its own
 set partition_insertion {SS 250.0 FF 140.0}
-# ps. Hold at FF lost 11 to 15 ps from global route to the extracted wires (top-route-2, top-route-3), where
-# the south inputs' flip-flops sit on the free-running branch, 39 ps after the mean arrival that the port
-# delays count from
-set hold_margin 20.0
+set hold_margin 10.0             ;# ps, for the few ps that flat timing reads worse than the views
+# ps, more hold margin at the flip-flops behind the south inputs. Their port delays count from the mean arrival
+# at the registers, and the free-running branch clocks them up to 39 ps after it; FF hold there lost about 15 ps
+# from global route to the extracted wires (top-route-3). A 20-ps margin everywhere instead took the hold buffers
+# to 8.91% of the area (top-route-4).
+set south_input_hold_extra 10.0
+set south_input_ports {ch*_in_* frame_strobe}
 set partition_early_derate 0.80  ;# hold repair only: the partitions' early clock-to-output against their views (flat-timing-2); see corners.tcl
 set hold_buffer_limit 8.0        ;# percent: hold repair stops at this share of the instances; the report gives the area share
 
