@@ -14,9 +14,10 @@ Hand-over
 ---------
 
 Make is to build every item below from a clean checkout.
-Today it builds both levels through placement and the partition's abstract
-and timing views from its placed database; GDS, parasitics, the H-tree and
-the flat timing report come with the clock-tree and routing stages.
+Today ``make signoff`` builds both levels to GDS with their netlists and
+parasitics, the partition's abstract and timing views, the H-tree's tap
+report and the flat timing report. No target writes the top's own
+abstract and timing model yet.
 
 .. list-table::
    :header-rows: 1

@@ -173,3 +173,21 @@ so every figure that passes through them is an estimate.
      - 0
      - 0 router violations
      - SLVT 18.44% of the cells
+   * - `top-route-3 <top-route-3.rst>`_
+     - dpd_top
+     - routed on partition-route-6's views with the abstract to the outline, Vt-swap ECO, extracted, GDS; no sign-off run
+     - +19.8 in the final stage
+     - 0
+     - -2.9 FF in the final stage (south inputs)
+     - 0
+     - 0 router violations
+     - 1,968 um2 of top cells, hold buffers 4.50%
+   * - `top-route-4 <top-route-4.rst>`_
+     - dpd_top
+     - a 20-ps hold margin and a 50% slew margin; stopped after global route
+     - -32.1 at global route
+     - not kept
+     - +18.0 FF at global route
+     - 0
+     - not run
+     - 2,124 um2 of top cells, hold buffers 8.91% (over the 8% bar)
