@@ -29,12 +29,14 @@ foreach inst [$block getInsts] {
 
 # The flip-flops above the south strip, in the west strip and a few in the channels, leave the clk net too
 # and get a tree of their own behind a trunk. In one tree with the south strip they hung on a long branch
-# that came out up to 180 ps late.
+# that came out up to 180 ps late. The rows in the partitions' halo above the strip stand only in the west
+# strip and the channels, so their flip-flops join the west tree as well: one at the west strip's foot,
+# left in the south tree, hung on a leaf 69 um east of it and broke the clock slew limit (top-route-6).
 set clock_port [$block findBTerm clk]
 set west_sinks {}
 foreach iterm [[$clock_port getNet] getITerms] {
   set inst [$iterm getInst]
-  if {[[$inst getBBox] yMin] < $south_top} continue
+  if {[[$inst getBBox] yMin] < $south_top - [dbu $partition_halo]} continue
   if {[string match ICG* [[$inst getMaster] getName]]} { error "clock gate [$inst getName] stands outside the south strip" }
   lappend west_sinks $iterm
   $iterm disconnect

@@ -79,7 +79,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # PARTITION GRID
 # Via stacks from M8 down to each landing pin
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [[[lindex $partitions 0] getMaster] getName] \
-  -halo [lrepeat 4 $partition_halo]
+  -halo [lrepeat 4 $partition_grid_halo]
 add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.114
 
 pdngen

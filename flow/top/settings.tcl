@@ -9,6 +9,11 @@ set core_margin_y 1.08
 set strip_utilization 0.35       ;# top cells over strip area, with room for repair, the clock trees and hold buffers
 set strip_minimum 5.4
 set partition_halo 1.08          ;# rows kept off each partition edge, for pin access
+# The grid's strip straps stop this far from a partition, one row nearer than the rows end, so that the rail
+# on the last row's far edge takes vias to them. At the rows' own halo the south strip's top VSS rail met the
+# straps only in the channels, and dropped 6.1% (42.8 mV) at its east end once repair had filled that row
+# (top-route-6).
+set partition_grid_halo 0.81
 set tap_distance 25
 
 # PINS
