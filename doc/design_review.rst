@@ -10,11 +10,11 @@ datapath rules.
 Bench runs are those of the top-level testbench.
 Every bench run named below passes.
 DR-6, DR-8 and DR-9 rest on the routed runs of both levels
-(partition-route-5, top-route-2, flat-timing-2). There the register file
-inputs met hold at FF by 8.6 ps flat, with hold buffers at 3.38% of the
-partition's area, and the partition's drop was 0.644%. Flat timing missed
-setup by 1.6 ps from a station into a back-row partition and by 12.6 ps
-inside each partition.
+(partition-route-7, top-route-6, flat-timing-3). There the register file
+inputs met hold at FF by 10.2 ps flat, with hold buffers at 3.42% of the
+partition's area, and the partition's drop was 0.644%. Flat timing met
+every path class, the south-edge port paths among them, but one: the
+functional mode's output budget of ``scan_out[15]``, by 4.6 ps.
 
 .. list-table::
    :header-rows: 1

@@ -191,3 +191,30 @@ so every figure that passes through them is an estimate.
      - 0
      - not run
      - 2,124 um2 of top cells, hold buffers 8.91% (over the 8% bar)
+   * - `partition-route-7 <partition-route-7.rst>`_
+     - dpd_channel
+     - ``make signoff`` from a clean checkout: macro-grid vias at three widths, routed clean, ECO, GDS, whole sign-off PASS
+     - +0.82 at sign-off (+2.21 in the final stage)
+     - 0
+     - +1.60 FF at sign-off
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 5,335 um2 of cells, 56.26% of 11,234 um2, hold buffers 3.42%
+   * - `top-route-6 <top-route-6.rst>`_
+     - dpd_top
+     - routed on partition-route-7's views with the hold-repair constraints and a 50% slew margin, ECO, GDS, whole sign-off
+     - +14.5 at sign-off
+     - 0
+     - +0.2 FF at sign-off
+     - 0
+     - 0 router violations; LVS pass; DRC see the record
+     - 2,059 um2 of top cells, hold buffers 6.08%
+   * - `flat-timing-3 <flat-timing-3.rst>`_
+     - both levels, flat
+     - extracted, SS and FF, both modes
+     - -4.6 (``scan_out[15]`` output budget), +2.2 inside a partition
+     - not kept
+     - +1.5 SS, +0.2 FF
+     - not applicable
+     - not applicable
+     - insertion 505.7 ps and skew 94.4 ps at SS

@@ -11,18 +11,20 @@ The top level `dpd_top` holds eight copies of the hardened partition
 on its own clock, the coefficient write link, the page-swap sequencer, the
 peak monitors with PA mute, and the pipeline stations on the south edge.
 
-<img src="runs/images/top-route-2.png" width="360" alt="dpd_top after routing">
+<img src="runs/images/top-route-6.png" width="360" alt="dpd_top after routing">
 
 The design is **not signed off**.
 The RTL is frozen (see the specification, section RTL freeze).
 Both levels are routed to GDS with their ECO stage.
-The partition routes clean, and its whole sign-off run is OPEN on setup
-alone: -12.6 ps at SS on three accumulator endpoints (partition-route-5).
-The top was placed, routed and repaired on that partition's views; it
-routes to three violations, and its misses are station slews across the
-front row and -1.4 ps of hold at FF (top-route-2). Its LVS short came from
-the GDS merge and passes on the GDS streamed again; its DRC ran on the GDS
-with that fault and has not yet run on the new one.
+The partition routes clean and its whole sign-off run gives SIGNOFF PASS
+(partition-route-7, built by `make signoff` from a clean checkout).
+The top, built on that partition's views, routes clean and meets setup,
+hold and slew in sign-off (top-route-6); its whole sign-off run, still in its DRC
+when this was committed, fails on one clock pin's slew at TT and on the
+static drop of one supply rail in the south strip; the flow's fixes for
+both are committed but not yet routed.
+Flat timing across both levels meets every path class but one scan output
+budget, -4.6 ps (flat-timing-3).
 Every miss stands in `signoff/pending` with its figure.
 
 ## Targets
@@ -36,22 +38,22 @@ Figures come from commit `HEAD` of this branch and the runs named in
 | throughput | 1 sample a cycle a channel | 1.0 | bench `workload` |
 | RTL coverage | 90% of lines and branches | 99.5% lines, 99.4% branches, one line excluded with its reason | `signoff --only coverage` (in CI) |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (28 and 18 with `--seed 2`) | `signoff --only mutants` |
-| setup at SS, flat | slack 0 | -1.6 ps station to partition, -12.6 ps inside each partition | flat-timing-2 |
-| hold at SS and FF, flat | slack 0 | -10.2 ps at SS (partition output into the peak monitor), -1.4 ps at FF (a scan input in the top) | flat-timing-2 |
-| partition setup / hold, sign-off | slack 0 | -12.6 ps / +2.0 ps | partition-route-5 |
-| top setup / hold, sign-off on the partition's views | slack 0 | met / -1.4 ps at FF | top-route-2 |
-| H-tree tap spread | 15 ps at SS and FF | 7.0 ps at SS and at FF | top-route-2, `make check-htree` |
-| insertion / skew, flat | 590 ps / 100 ps | 492.7 / 79.5 ps at SS, 320.4 / 61.4 ps at FF | flat-timing-2, `make check-clock-tree` |
-| hold buffers | under 8% of cell area | partition 3.38%, top 4.31% | `make check-cells` on both routed levels |
-| SLVT share | at most 35% | partition 17.27%, top 10.30% | `make check-cells` |
-| static IR drop | 2% top, 1% partition | partition 0.644% (4.5 mV), top 1.36% (9.5 mV) | partition-route-5, top-route-2 |
-| partition power at the workload | | 14.1 mW, 5.7 mW of it in the register files | partition-route-5 |
-| partition outline, frozen | 52% utilization | 87.048 x 129.600 um, 51.67% at floorplan, 56.1% routed | partition-cts-1, partition-route-5 |
+| setup at SS, flat | slack 0 | -4.6 ps on the `scan_out[15]` output budget in the functional mode; every other class met (+2.2 ps inside each partition, +24.0 ps station to partition) | flat-timing-3 |
+| hold at SS and FF, flat | slack 0 | met: +1.5 ps at SS (a south input), +0.2 ps at FF (a scan input in the top) | flat-timing-3 |
+| partition setup / hold, sign-off | slack 0 | +0.82 ps / +1.6 ps | partition-route-7 |
+| top setup / hold, sign-off on the partition's views | slack 0 | +14.5 ps / +0.2 ps | top-route-6 |
+| H-tree tap spread | 15 ps at SS and FF | 1.4 ps at SS, 1.0 ps at FF | top-route-6, `make check-htree` |
+| insertion / skew, flat | 590 ps / 100 ps | 505.7 / 94.4 ps at SS, 311.8 / 54.2 ps at FF | flat-timing-3, `make check-clock-tree` |
+| hold buffers | under 8% of cell area | partition 3.42%, top 6.08% | `make check-cells` on partition-route-7 and top-route-6 |
+| SLVT share | at most 35% | partition 18.31%, top 9.64% | `make check-cells` on the same |
+| static IR drop | 2% top, 1% partition | partition 0.644% (4.5 mV); top VDD 1.40%, VSS 6.12% on one rail of the south strip | partition-route-7, top-route-6 |
+| partition power at the workload | | 14.15 mW, 5.7 mW of it in the register files | partition-route-7 |
+| partition outline, frozen | 52% utilization | 87.048 x 129.600 um, 51.67% at floorplan, 56.26% routed | partition-cts-1, partition-route-7 |
 | die outline, frozen | 1.25:1 | 391.176 x 314.280 um (1.245:1) | top-cts-1 |
 | channels between partitions | at most 12 um | 11.88 um between columns; rows abut | floorplan check on both routed levels |
 | scan chains | 18 at the die, every flop on a chain | 2,691 and 2,690 flops in each partition, 2,060 and 104 in the top, all shifting | `make check-scan` on the routed netlists |
 | control outputs after reset | never unknown | none unknown, every channel disabled and enabled | `make check-four-state` |
-| routing, DRC, LVS | clean | partition clean (0 router violations, DRC and LVS pass); top: 3 router violations, LVS pass, DRC open | partition-route-5, top-route-2 |
+| routing, DRC, LVS | clean | partition clean (0 router violations, DRC and LVS pass); top: 0 router violations, LVS pass, DRC still running when this was committed | partition-route-7, top-route-6 |
 
 ## Build and test
 
@@ -86,22 +88,40 @@ Weaknesses that the checks show or that we found by reasoning:
 - Mutant survivors of the second draw (`--seed 2`): stage-1 zeroing of
   invalid samples (zeroed again downstream), beat fields reloaded with valid
   low, and the command capture condition of the register logic.
-- The partition's setup misses by 12.6 ps on an accumulator carry chain that
-  is SLVT throughout; setup read -0.35 ps after the clock tree and -42.8 ps
-  at global route, where the flow repairs hold only (partition-route-5). The
-  clock tree stage now repairs to 20 ps above zero: routed with it, the
-  partition met setup (+2.21 ps at SS) and hold (+1.60 ps at FF) in the
-  flow's final stage after two Vt swaps, and its whole sign-off run gives
-  SIGNOFF PASS (partition-route-6). No top is built on it yet.
-- The top's placement and global route now size drivers with a 30% slew
-  margin for the station outputs into the back row; no run has that change
-  yet.
-- The top's DRC finds the partition's macro-grid vias (0.096-um M4 landings,
-  an even multiple of the minimum width) and the H-tree's double-width M6
-  jogs (M4.W.3, M6.W.3); the partition's own run drew windows that missed
-  the first (top-route-2). The partition's power-grid stage now replaces
-  those vias with ones whose M4 is 0.072 um tall (220 of them), and the
-  H-tree takes three widths on M6; no routed run has either change yet.
+- The partition's macro-grid vias now land on M4 three minimum widths tall
+  (0.072 um; four, 0.096 um, broke M4.W.3 700 times at the top in
+  top-route-2), and the H-tree takes three widths on M6 (double width broke
+  M6.W.3 at its jogs). The top's DRC on the new layout had not finished when this was committed.
+- The partitions' timing views give one clock-to-output arc, the late one,
+  for early paths too, so the top's own timing and sign-off read hold from
+  a partition output 32 to 51 ps better than flat timing (flat-timing-2).
+  The top's hold repair therefore derates the partitions' arcs to 0.80 for
+  early paths, and gives 10 ps more hold uncertainty to the 265 flip-flops
+  behind the south inputs, whose hold the routed wires cut by about 15 ps
+  (top-route-3); neither is in the sign-off constraints. Flat timing is
+  the check of both (flat-timing-3 meets hold everywhere).
+- The top's south strip has one supply rail, VSS at y = 52.92 um, that met
+  the strip straps only in the channels: sign-off reads 6.12% of drop at
+  its east end once repair had filled that row (top-route-6). The grid now
+  stops the straps 0.81 um from a partition instead of 1.08 (217 vias on
+  that rail instead of 19, checked on the power-grid stage alone); no routed
+  run has it yet.
+- One clock pin of the top, `response_rdata[15]`, has 65.9 ps of slew at TT
+  against 60, at the end of a leaf wire that adds 21 ps at SS; it is also
+  the latest flip-flop of the flat clock tree (skew 94.4 ps at SS against
+  100). The flip-flop stands at the west strip's foot (3.9, 53.7 um), in a
+  row of the partitions' halo band, which the top's tree left in the south
+  tree, and the tree builder hung it on a leaf 69 um east. Flip-flops of
+  that band now join the west tree; no routed run has it yet.
+- Partition output pins of a link hop can lie on the far sides of both
+  partitions of a mirrored column: `link_channel2[4]` runs 186 um from
+  `u_channel2` to `u_channel4` over both partitions, where no repeater may
+  stand. The 50% slew margin buffers such nets in the channel between them
+  (no slew miss in top-route-6), but the pin sides were not chosen for it.
+- Flat setup misses by 4.6 ps on the functional mode's output budget of
+  `scan_out[15]`, which `u_channel7`'s last chain flip-flop drives across
+  the die to the west edge (flat-timing-3); the top's sign-off on the views
+  meets it.
 - The ECO changes Vt flavours only, so it moves no cell and routes nothing
   again; it cannot size a cell or add a buffer. OpenROAD's resizer stopped
   on the routed database when it could (RSZ-0074, then a crash in its
@@ -109,24 +129,20 @@ Weaknesses that the checks show or that we found by reasoning:
 - The ECO session's own timing after many swaps is not trusted: one test
   read -437.8 ps where a fresh session read -2.5 ps on the written
   database, so the final stage times the result afresh.
-- Station outputs into the back-row partitions cross the front row with no
-  repeater (none may stand on a partition) and break the 320-ps slew limit
-  at 50 inverters (top-route-2).
-- The top's router leaves three M5 spacing violations where its wires reach
-  back-row pins at the edge that the rows share, against the front-row
-  partition's obstruction (top-route-2).
-- Flat hold at SS misses by 10.2 ps on a partition output into the peak
-  monitor, which the top's own sign-off on the partition's views does not
-  see (flat-timing-2).
 - The flat runs leave 384 drivers without parasitics, which we have not
   examined.
 - The four-state simulation's clock-gate model passes an unknown enable as
   a clock edge, so it is weaker for an unknown gate enable than for a
   closed gate, and the top's scan shift runs in two-state Verilator with two
   random start states instead of from all-X.
-- `make signoff` has not run end to end; the routed results come from the
-  make targets of each stage, run stage by stage (partition-route-5,
-  top-route-2).
+- `make signoff` has not yet run end to end. From a clean checkout it built
+  the partition and its views, signed the partition off (SIGNOFF PASS,
+  partition-route-7) and built the top; then the top's clock-tree stamp,
+  which found the partition's insertion report by wildcard when make
+  started, had changed, and the top was being built again when we stopped
+  the run. The report is now a named prerequisite. The top of that build
+  matched top-route-3 figure for figure; top-route-6 was built with
+  `make top-gds` on a copy of that partition.
 - A sample already in the output stations when `rst_n` falls can leave
   unmuted in the reset's first cycles, because the trip clears before the
   stations flush. The specification does not order the two yet.
