@@ -207,7 +207,7 @@ so every figure that passes through them is an estimate.
      - 0
      - +0.2 FF at sign-off
      - 0
-     - 0 router violations; LVS pass; DRC see the record
+     - 0 router violations; DRC (256 windows) and LVS pass
      - 2,059 um2 of top cells, hold buffers 6.08%
    * - `flat-timing-3 <flat-timing-3.rst>`_
      - both levels, flat

@@ -81,18 +81,27 @@ routing, levels and DRC rows:
 
 The whole run (``signoff run signoff/dpd_top.toml -D
 channel_report=<partition-route-7's report> -j 6 --record``, from the
-clone) had, when this was written, finished every check but DRC:
+clone) took 4,728 s, most of it the DRC deck on 256 of the die's 1,280
+windows, and ended:
 
 ::
 
+   SIGNOFF FAIL dpd_top (not signed off): 26 passed; failed: ir, clocks; not applicable: lock, frozen, antenna, rebuilt, faults, record
    FAIL  clocks       14 of 16 items passed
            fail slew/func/TT: 65.905 ps (at most 60), response_rdata[15]$_SDFFCE_PP0P_/CLK; 1 of 2164 pins over
            fail slew/shift/TT: the same pin
    FAIL  ir           1 of 2 items passed
            fail drop/VSS: 6.1177 % (at most 2), 42.8 mV at wire4671 (369.36, 52.92)
+   PASS  drc          3 of 3 items passed, 4728 s (256 of 1280 windows; 86,266 markers in 19 rules that stock blocks break too)
+   PASS  levels       1 of 1 items passed (partition-route-7's run passes)
    PASS  slack (30 of 30), electrical (13 of 13), routing (0 violations), lvs, grid, placement, corners,
-         crossings, bench, constrained, exceptions, sdc, power, macros, rtl, coverage, gatesim, mutants,
-         size, structure, design, equiv, parasitics
+         crossings, bench, constrained, exceptions, sdc, power (120.4 mW), macros, rtl, coverage, gatesim,
+         mutants, size, structure, design, equiv, parasitics, goals
+
+Neither M4.W.3 nor M6.W.3 is among the markers: the partition's new
+macro-grid vias and the H-tree's three-width M6 cleared both (700 and 4 in
+top-route-2). Neither failing check had failed in an earlier run, so
+neither had a pending row; both now stand there with their figures.
 
 VDD's worst drop was 1.40% (``clock_west_leaf_buffer_6``, read from the
 run's voltage file).
