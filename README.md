@@ -29,8 +29,10 @@ Every miss stands in `signoff/pending` with its figure.
 
 ## Targets
 
-Figures come from commit `HEAD` of this branch and the runs named in
-`runs/`. Sign-off and flat figures are on extracted wires.
+Figures come from the runs named in `runs/`, each built from the commit
+that its record names; the flow has changed since top-route-6 (the top's
+strip straps and the halo band's clock sinks), and no run has those
+changes yet. Sign-off and flat figures are on extracted wires.
 
 | target | limit | measured | run |
 |---|---|---|---|
