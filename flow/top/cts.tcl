@@ -29,14 +29,22 @@ foreach inst [$block getInsts] {
 
 # The flip-flops above the south strip, in the west strip and a few in the channels, leave the clk net too
 # and get a tree of their own behind a trunk. In one tree with the south strip they hung on a long branch
-# that came out up to 180 ps late. The rows in the partitions' halo above the strip stand only in the west
-# strip and the channels, so their flip-flops join the west tree as well: one at the west strip's foot,
-# left in the south tree, hung on a leaf 69 um east of it and broke the clock slew limit (top-route-6).
+# that came out up to 180 ps late. A flip-flop at the west strip's foot, west of the partitions and in the
+# rows of their halo above the south strip, joins the west tree as well: left in the south tree, one hung on
+# a leaf 69 um east of it and broke the clock slew limit (top-route-6). The channels' flip-flops in those
+# rows stay in the south tree: moved to the west tree, two of them missed hold by 13 ps into the south
+# strip's flip-flops (top-route-7).
+set array_west inf
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { set array_west [expr {min($array_west, [[$inst getBBox] xMin])}] }
+}
 set clock_port [$block findBTerm clk]
 set west_sinks {}
 foreach iterm [[$clock_port getNet] getITerms] {
   set inst [$iterm getInst]
-  if {[[$inst getBBox] yMin] < $south_top - [dbu $partition_halo]} continue
+  set box [$inst getBBox]
+  set in_west_foot [expr {[$box xMax] <= $array_west && [$box yMin] >= $south_top - [dbu $partition_halo]}]
+  if {[$box yMin] < $south_top && !$in_west_foot} continue
   if {[string match ICG* [[$inst getMaster] getName]]} { error "clock gate [$inst getName] stands outside the south strip" }
   lappend west_sinks $iterm
   $iterm disconnect
