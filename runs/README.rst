@@ -218,3 +218,12 @@ so every figure that passes through them is an estimate.
      - not applicable
      - not applicable
      - insertion 505.7 ps and skew 94.4 ps at SS
+   * - `top-route-7 <top-route-7.rst>`_
+     - dpd_top
+     - strip straps nearer the partitions, halo-band clock sinks to the west tree; routed, ECO, GDS; sign-off ir, clocks, slack, electrical and routing only
+     - +17.1 at sign-off
+     - 0
+     - -13.3 FF at sign-off (two moved channel flip-flops)
+     - 0
+     - 0 router violations; DRC and LVS not run
+     - 2,065 um2 of top cells, hold buffers 6.30%

@@ -21,8 +21,9 @@ The partition routes clean and its whole sign-off run gives SIGNOFF PASS
 The top, built on that partition's views, routes clean and meets setup,
 hold and slew in sign-off (top-route-6); its whole sign-off run passes 26 checks,
 DRC and LVS among them, and fails on one clock pin's slew at TT and on the
-static drop of one supply rail in the south strip; the flow's fixes for
-both are committed but not yet routed.
+static drop of one supply rail in the south strip. The next top
+(top-route-7) mends the drop (1.16%) but not the clock slew, which moved
+to another far leaf, and its sink change broke hold at two flip-flops.
 Flat timing across both levels meets every path class but one scan output
 budget, -4.6 ps (flat-timing-3).
 Every miss stands in `signoff/pending` with its figure.
@@ -30,9 +31,8 @@ Every miss stands in `signoff/pending` with its figure.
 ## Targets
 
 Figures come from the runs named in `runs/`, each built from the commit
-that its record names; the flow has changed since top-route-6 (the top's
-strip straps and the halo band's clock sinks), and no run has those
-changes yet. Sign-off and flat figures are on extracted wires.
+that its record names; top-route-6 is the last top with a whole sign-off
+run, and top-route-7 the last routed top, with the strip straps' fix. Sign-off and flat figures are on extracted wires.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -48,7 +48,7 @@ changes yet. Sign-off and flat figures are on extracted wires.
 | insertion / skew, flat | 590 ps / 100 ps | 505.7 / 94.4 ps at SS, 311.8 / 54.2 ps at FF | flat-timing-3, `make check-clock-tree` |
 | hold buffers | under 8% of cell area | partition 3.42%, top 6.08% | `make check-cells` on partition-route-7 and top-route-6 |
 | SLVT share | at most 35% | partition 18.31%, top 9.64% | `make check-cells` on the same |
-| static IR drop | 2% top, 1% partition | partition 0.644% (4.5 mV); top VDD 1.40%, VSS 6.12% on one rail of the south strip | partition-route-7, top-route-6 |
+| static IR drop | 2% top, 1% partition | partition 0.644% (4.5 mV); top VDD 1.40%, VSS 6.12% on one rail of the south strip (top-route-6), then 1.29% and 1.16% (top-route-7) | partition-route-7, top-route-6, top-route-7 |
 | partition power at the workload | | 14.15 mW, 5.7 mW of it in the register files | partition-route-7 |
 | partition outline, frozen | 52% utilization | 87.048 x 129.600 um, 51.67% at floorplan, 56.26% routed | partition-cts-1, partition-route-7 |
 | die outline, frozen | 1.25:1 | 391.176 x 314.280 um (1.245:1) | top-cts-1 |
@@ -102,19 +102,20 @@ Weaknesses that the checks show or that we found by reasoning:
   behind the south inputs, whose hold the routed wires cut by about 15 ps
   (top-route-3); neither is in the sign-off constraints. Flat timing is
   the check of both (flat-timing-3 meets hold everywhere).
-- The top's south strip has one supply rail, VSS at y = 52.92 um, that met
-  the strip straps only in the channels: sign-off reads 6.12% of drop at
-  its east end once repair had filled that row (top-route-6). The grid now
-  stops the straps 0.81 um from a partition instead of 1.08 (217 vias on
-  that rail instead of 19, checked on the power-grid stage alone); no routed
-  run has it yet.
-- One clock pin of the top, `response_rdata[15]`, has 65.9 ps of slew at TT
-  against 60, at the end of a leaf wire that adds 21 ps at SS; it is also
-  the latest flip-flop of the flat clock tree (skew 94.4 ps at SS against
-  100). The flip-flop stands at the west strip's foot (3.9, 53.7 um), in a
-  row of the partitions' halo band, which the top's tree left in the south
-  tree, and the tree builder hung it on a leaf 69 um east. Flip-flops of
-  that band now join the west tree; no routed run has it yet.
+- The top's south strip had one supply rail, VSS at y = 52.92 um, that met
+  the strip straps only in the channels: sign-off read 6.12% of drop at
+  its east end once repair had filled that row (top-route-6). The straps
+  now stop 0.81 um from a partition instead of 1.08, and the drop is 1.16%
+  on VSS and 1.29% on VDD (top-route-7, sign-off's ir check alone).
+- The top's clock tree builder now and then hangs one flip-flop on a leaf
+  far away: `response_rdata[15]` 69 um away with 65.9 ps of slew at TT
+  against 60 (top-route-6), then `g_channel[3].u_peak_monitor.threshold[0]`
+  104 um away with 75.8 ps (top-route-7); the first was the latest
+  flip-flop of the flat tree (skew 94.4 ps at SS against 100). Moving the
+  halo band's flip-flops to the west tree mended the first but moved two
+  channel flip-flops that then missed hold by 13 ps; the flow now moves
+  only those west of the partitions (not yet routed). Leaf wires are not
+  yet bounded.
 - Partition output pins of a link hop can lie on the far sides of both
   partitions of a mirrored column: `link_channel2[4]` runs 186 um from
   `u_channel2` to `u_channel4` over both partitions, where no repeater may
