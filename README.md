@@ -115,7 +115,9 @@ Weaknesses that the checks show or that we found by reasoning:
   halo band's flip-flops to the west tree mended the first but moved two
   channel flip-flops that then missed hold by 13 ps; the flow now moves
   only those west of the partitions (not yet routed). Leaf wires are not
-  yet bounded.
+  yet bounded: on the clock-tree stage run alone with that rule, the far
+  south-tree sink is gone but the west tree's own leaf 6 reaches 64.8 um
+  to `link_source[31]`.
 - Partition output pins of a link hop can lie on the far sides of both
   partitions of a mirrored column: `link_channel2[4]` runs 186 um from
   `u_channel2` to `u_channel4` over both partitions, where no repeater may
