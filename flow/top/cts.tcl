@@ -52,6 +52,77 @@ foreach iterm [[$clock_port getNet] getITerms] {
 
 clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers -sink_clustering_enable \
   -dont_use_dummy_load
+
+# FAR SINKS
+# The tree builder's sink clustering now and then hangs a sink on a leaf far from it: 69 um in top-route-6 and
+# 104 um in top-route-7, where the leaf wire broke the clock slew limit. A sink further than leaf_reach from
+# its leaf buffer moves to the nearest buffer of the same tree that drives sinks, where that one is nearer.
+# Sinks here are flip-flops and latches; a clock gate keeps the level the builder gave it.
+# The tree is the one the builder named the net after (clknet_leaf_N_ROOT, clknet_L_I_J_ROOT), so that
+# a sink never crosses a clock gate or leaves its clock.
+proc tree_root {net} {
+  if {[regexp {^clknet_(?:leaf_[0-9]+|(?:[0-9]+_)+)(.+)$} [$net getName] -> root]} { return $root }
+  return ""
+}
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} { error "no shape for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+  return [list $x $y]
+}
+proc tree_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+proc is_sink {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$iterm isInputSignal] && ![$master isBlock] && ![string match BUF* [$master getName]] &&
+    ![string match ICG* [$master getName]]}]
+}
+proc leaf_distance {a b} {
+  lassign [pin_xy $a] ax ay
+  lassign [pin_xy $b] bx by
+  return [um [expr {abs($ax - $bx) + abs($ay - $by)}]]
+}
+set leaves [dict create]
+foreach net [$block getNets] {
+  set root [tree_root $net]
+  set driver [tree_driver $net]
+  if {$root eq "" || $driver eq ""} continue
+  set has_sink 0
+  foreach iterm [$net getITerms] { if {[is_sink $iterm]} { set has_sink 1; break } }
+  if {!$has_sink} continue
+  dict lappend leaves $root [list $net $driver]
+}
+set moved 0
+dict for {root nets} $leaves {
+  foreach entry $nets {
+    lassign $entry net driver
+    foreach iterm [$net getITerms] {
+      if {![is_sink $iterm]} continue
+      set reach [leaf_distance $iterm $driver]
+      if {$reach <= $leaf_reach} continue
+      set best $net
+      set best_reach $reach
+      foreach other $nets {
+        lassign $other other_net other_driver
+        set distance [leaf_distance $iterm $other_driver]
+        if {$distance < $best_reach} {
+          set best $other_net
+          set best_reach $distance
+        }
+      }
+      if {$best eq $net} continue
+      puts [format "Far sink %s: %.1f um from [[$driver getInst] getName], now %.1f um from %s" \
+        [[$iterm getInst] getName] $reach $best_reach [[[tree_driver $best] getInst] getName]]
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+    }
+  }
+}
+puts "Far sinks moved to a nearer leaf: $moved"
 repair_clock_nets
 
 # H-TREE
@@ -84,33 +155,64 @@ foreach {x y} $points {
 }
 
 # WEST LEAVES
-# The west flip-flops share leaf buffers in groups taken in order of height, the few that placement left
-# in a channel apart from those in the strip. The stock tree builder can't run a second time in one
-# session (CTS-0065), so the leaves are placed here.
+# The west flip-flops share leaf buffers in groups taken in order of height: those in the strip apart from
+# the few that placement left in each channel between partition columns, and each of those split where the
+# next flip-flop stands more than west_leaf_span above the first of its run. Three channel flip-flops 103 um
+# apart on one leaf reached 65 um from its buffer on the clock-tree stage alone. The stock tree builder can't
+# run a second time in one session (CTS-0065), so the leaves are placed here.
 proc by_height {a b} {
   return [expr {[lindex [[$a getInst] getLocation] 1] - [lindex [[$b getInst] getLocation] 1]}]
 }
-set strip_edge [[$partition(0,0) getBBox] xMin]
-set areas {strip {} channel {}}
+set column_ends [lsort -integer -unique [lmap inst $partitions {[$inst getBBox] xMax}]]
+set areas [dict create]
 foreach iterm $west_sinks {
-  dict lappend areas [expr {[[[$iterm getInst] getBBox] xMax] <= $strip_edge ? "strip" : "channel"}] $iterm
+  set x [[[$iterm getInst] getBBox] xMin]
+  set gap 0
+  foreach edge $column_ends { if {$x >= $edge} { incr gap } }
+  dict lappend areas $gap $iterm
 }
 set leaf 0
-dict for {area sinks} $areas {
-  set sinks [lsort -command by_height $sinks]
-  set groups [expr {int(ceil([llength $sinks] / double($west_leaf_size)))}]
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $sinks [expr {$group * [llength $sinks] / $groups}] [expr {($group + 1) * [llength $sinks] / $groups - 1}]]
-    set x [expr {round([tcl::mathop::+ {*}[lmap iterm $members {lindex [[$iterm getInst] getLocation] 0}]] / double([llength $members]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap iterm $members {lindex [[$iterm getInst] getLocation] 1}]] / double([llength $members]))}]
-    set buffer [place_clock_buffer clock_west_leaf_buffer_$leaf $west_leaf_cell $x $y]
-    [$buffer findITerm A] connect $west_net
-    set net [tree_net clock_west_leaf_$leaf]
-    [$buffer findITerm Y] connect $net
-    foreach iterm $members { $iterm connect $net }
-    incr leaf
+foreach gap [lsort -integer [dict keys $areas]] {
+  set runs {}
+  set run {}
+  foreach iterm [lsort -command by_height [dict get $areas $gap]] {
+    set y [lindex [[$iterm getInst] getLocation] 1]
+    if {[llength $run] && $y - $run_base > [dbu $west_leaf_span]} {
+      lappend runs $run
+      set run {}
+    }
+    if {![llength $run]} { set run_base $y }
+    lappend run $iterm
+  }
+  lappend runs $run
+  foreach sinks $runs {
+    set groups [expr {int(ceil([llength $sinks] / double($west_leaf_size)))}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $sinks [expr {$group * [llength $sinks] / $groups}] [expr {($group + 1) * [llength $sinks] / $groups - 1}]]
+      set x [expr {round([tcl::mathop::+ {*}[lmap iterm $members {lindex [[$iterm getInst] getLocation] 0}]] / double([llength $members]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap iterm $members {lindex [[$iterm getInst] getLocation] 1}]] / double([llength $members]))}]
+      set buffer [place_clock_buffer clock_west_leaf_buffer_$leaf $west_leaf_cell $x $y]
+      [$buffer findITerm A] connect $west_net
+      set net [tree_net clock_west_leaf_$leaf]
+      [$buffer findITerm Y] connect $net
+      foreach iterm $members { $iterm connect $net }
+      incr leaf
+    }
   }
 }
+puts "West leaves: $leaf"
+set farthest {0.0 none}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [tree_driver $net]
+  if {$driver eq ""} continue
+  foreach iterm [$net getITerms] {
+    if {[is_sink $iterm] && [leaf_distance $iterm $driver] > [lindex $farthest 0]} {
+      set farthest [list [leaf_distance $iterm $driver] [[$iterm getInst] getName]]
+    }
+  }
+}
+puts [format "Farthest flip-flop from its clock buffer: %.1f um (%s)" {*}$farthest]
 
 # BALANCE
 # The top's flip-flops are balanced to the mean arrival at the partitions' flip-flops, which is the tap

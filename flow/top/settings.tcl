@@ -56,6 +56,10 @@ set west_trunk_cell BUFx12f_ASAP7_75t_L
 set west_trunk_step 100.0        ;# um, the most between the west trunk's buffers
 set west_leaf_cell BUFx8_ASAP7_75t_L
 set west_leaf_size 12            ;# west flip-flops a leaf buffer
+set west_leaf_span 40.0          ;# um, the most in height between the flip-flops of one west leaf
+# um, a clock sink further than this from its leaf buffer moves to the tree's nearest leaf. TT clock slew reached
+# 65.9 ps at a sink 69 um from its leaf (top-route-6) and 75.8 ps at 104 um (top-route-7), against 60.
+set leaf_reach 40.0
 # Mean clock-pin-to-flop arrival inside a partition (ps), used until the partition run reports its own
 set partition_insertion {SS 250.0 FF 140.0}
 set hold_margin 10.0             ;# ps, for the few ps that flat timing reads worse than the views
