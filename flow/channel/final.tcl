@@ -40,6 +40,26 @@ foreach corner {SS FF} {
     puts [format "10_final %s %s: worst slack %.2f ps" $corner $delay [get_property [lindex $paths 0] slack]]
   }
 }
+# INSERTION
+# As the clock-tree stage's report, read on the extracted wires, for the top's tree. The clock-tree stage's
+# estimate was 19.7 ps over them at SS (309.2 against 289.5 ps), and a top balanced to it clocked its
+# flip-flops 31 ps after the partitions' (flat clock tree on top-route-6), so that the top's port budgets
+# counted from 31 ps later than flat timing's.
+set arrivals [dict create]
+dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+  set group [expr {[string match fakeregfile* [[[$pin instance] cell] name]] ? "macros" : "flops"}]
+  dict for {corner seconds} $corners { dict lappend arrivals "$corner $group" [expr {$seconds * 1e12}] }
+}
+set file [open $report_dir/clock_insertion_routed.txt w]
+foreach key [lsort [dict keys $arrivals]] {
+  set values [dict get $arrivals $key]
+  puts $file [format "%s mean %.1f min %.1f max %.1f count %d" $key \
+    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
+}
+close $file
+puts [exec cat $report_dir/clock_insertion_routed.txt]
+
 report_tns -max
 report_tns -min
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \

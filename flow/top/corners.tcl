@@ -11,7 +11,7 @@ proc read_top_libraries {corners} {
 # run once it has written its report
 proc partition_insertion {corner {field mean}} {
   global partition_insertion
-  set file_name [file dirname $::env(BLOCK_VIEW)]/reports/clock_insertion.txt
+  set file_name [file dirname $::env(BLOCK_VIEW)]/reports/clock_insertion_routed.txt
   if {![file exists $file_name]} {
     if {$field ne "mean"} { error "$file_name is missing, and the settings give only the mean" }
     return [dict get $partition_insertion $corner]

@@ -77,12 +77,12 @@ $(TP)/5_place.png: $(TP)/stamps/5_place_image | $(TP)/5_place.odb
 # The stages below time both corners against the partition's views, and rerun when a view changes or the
 # partition run reports its clock insertion.
 TOP_VIEWS := $(CH)/$(CHANNEL).lef $(CH)/$(CHANNEL)_SS.lib $(CH)/$(CHANNEL)_FF.lib
-# The partition's clock tree stage writes its insertion report. Named as a file, not found by wildcard when make
-# starts: in a build from nothing the report did not exist yet, so the tree's stamp changed once the partition
-# was built, and the next make ran the top again from its clock tree.
-TOP_INSERTION := $(CH)/reports/clock_insertion.txt
-$(TOP_INSERTION): $(CH)/7_cts.odb
-	@test -f $@ || { echo "FAILED: $@ is missing after the partition's clock tree stage"; exit 1; }
+# The partition's final stage writes its insertion report on the extracted wires. Named as a file, not found by
+# wildcard when make starts: in a build from nothing the report did not exist yet, so the tree's stamp changed
+# once the partition was built, and the next make ran the top again from its clock tree.
+TOP_INSERTION := $(CH)/reports/clock_insertion_routed.txt
+$(TOP_INSERTION): $(CH)/10_final.odb
+	@test -f $@ || { echo "FAILED: $@ is missing after the partition's final stage"; exit 1; }
 TOP_LAYOUT := flow/top/corners.tcl flow/top/report.tcl $(TOP_VIEWS) $(TOP_SDC) $(TOP_COMMON)
 TOP_LAYOUT_ENV := $(TOP_ENV) BLOCK_VIEW=$(CH)/$(CHANNEL)
 
