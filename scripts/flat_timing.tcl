@@ -54,16 +54,20 @@ set copies [lsort -dictionary [lmap cell [get_cells -filter "is_hierarchical == 
 if {[llength $copies] != 8} { error "expected eight partition copies, found [llength $copies]" }
 
 # PARASITICS
-# The top's file and one copy of the partition's for every instance, or none at all
+# The top's file and one copy of the partition's for every instance, or none at all. They are read before the
+# constraints, whose port budgets take the register at the mean clock arrival, and again after them (below).
 set top_spef [expr {[info exists ::env(TOP_SPEF)] ? $::env(TOP_SPEF) : ""}]
 set channel_spef [expr {[info exists ::env(CHANNEL_SPEF)] ? $::env(CHANNEL_SPEF) : ""}]
 if {($top_spef eq "") != ($channel_spef eq "")} { error "give parasitics for both levels or for neither" }
 set parasitics [expr {$top_spef ne ""}]
-if {$parasitics} {
+proc read_parasitics {} {
+  global top_spef channel_spef copies
   foreach spef $top_spef { read_spef $spef }
   foreach copy $copies { read_spef -path $copy $channel_spef }
-
-  # Every driver of a loaded net annotated
+}
+# Every driver of a loaded net annotated in full: a net that enters a partition takes its wire inside from the
+# partition's file, and is partly annotated when that is missing
+proc check_annotation {} {
   report_parasitic_annotation
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
@@ -79,8 +83,11 @@ if {$parasitics} {
   }
   if {[llength $missing]} {
     puts $annotation
-    error "[llength $missing] loaded nets without parasitics, first [lindex $missing 0]"
+    error "[llength $missing] loaded nets without parasitics or with part of them, first [lindex $missing 0]"
   }
+}
+if {$parasitics} {
+  read_parasitics
   set parasitics_note "parasitics: $top_spef, and $channel_spef for each partition copy"
 } else {
   set parasitics_note "NO PARASITICS: wires count as zero, so every figure is optimistic"
@@ -101,9 +108,12 @@ if {$clock_tree_built} { set_propagated_clock [all_clocks] }
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
-# The timer keeps each net's reduced model from before the SDC, which the port loads then miss
+# The timer keeps each net's reduced model from before the SDC, which the port loads then miss. The partitions'
+# files are read again after the top's: read alone, the top's file left 1,203 drivers whose nets enter a
+# partition without their wire inside it (the annotation was checked before this read until flat-timing-3).
 if {$parasitics} {
-  foreach spef $top_spef { read_spef $spef }
+  read_parasitics
+  check_annotation
 }
 
 if {[info exists ::flat_load_only]} return
