@@ -95,8 +95,11 @@ proc vt_swap {delay scene target guard rounds slvt_limit} {
   set map [expr {$delay eq "max" ? $vt_faster : $vt_slower}]
   set other [expr {$delay eq "max" ? "min" : "max"}]
   set clock_insts [clock_network_insts]
+  # Keyed by the database's names, which escape a bus index ("q\[15\]") where the timer's do not: looked up
+  # by the timer's name, every cell with a bracket in its name was left out (a top hold miss of 0.4 ps from
+  # ch6_out_q[15] in top-route-8 found no candidate)
   set registers {}
-  foreach inst [all_registers -cells] { dict set registers [get_full_name $inst] 1 }
+  foreach inst [all_registers -cells] { dict set registers [[sta::sta_to_db_inst $inst] getName] 1 }
   set total 0
   set tried {}
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -112,16 +115,18 @@ proc vt_swap {delay scene target guard rounds slvt_limit} {
       foreach pin $pins {
         set inst [$pin instance]
         if {$inst eq "NULL" || $inst eq ""} break
-        set name [get_full_name $inst]
+        set db_inst [sta::sta_to_db_inst $inst]
+        if {$db_inst eq "NULL" || $db_inst eq ""} break
+        set name [$db_inst getName]
         if {[dict exists $clock_insts $name]} break
-        dict set candidates $name 1
+        dict set candidates $name $inst
         if {[dict exists $registers $name] && $pin ne [lindex $pins 0]} break
       }
     }
     set swaps 0
     set share [slvt_share]
     set per_cell [expr {100.0 / [llength [$block getInsts]]}]
-    foreach name [dict keys $candidates] {
+    dict for {name sta_inst} $candidates {
       if {[dict exists $tried $name]} continue
       dict set tried $name 1
       set inst [$block findInst $name]
@@ -134,7 +139,7 @@ proc vt_swap {delay scene target guard rounds slvt_limit} {
       # The guard reads the other check at every corner
       set guard_slack [output_slack $inst $other]
       if {$guard_slack < $guard} continue
-      replace_cell [get_cells $name] $twin
+      replace_cell $sta_inst $twin
       if {[string match *_SL $twin]} { set share [expr {$share + $per_cell}] }
       incr swaps
     }
