@@ -58,12 +58,14 @@ Clock
 -----
 
 The input and output delays of the south edge (325 ps) count from the
-mean clock arrival at the block's south-edge station registers, not
-from the clock pin.
+mean clock arrival at the block's own ``clk`` registers (the south-edge
+station registers and the rest of the top's flip-flops, balanced
+together), not from the clock pin.
 The front-end tile balances its registers that face the block to that
 mean arrival.
-We give the figure, at SS and at FF, from the first clock-tree run.
-There is no figure yet.
+From the ``clk`` pin on extracted wires it is 449.7 ps at SS and
+264.8 ps at FF in top-route-8 (its final stage's report); a later run
+that moves it changes this figure.
 
 ``reg_clk`` runs at 250 MHz, asynchronous to ``clk``, and every crossing
 between the two is inside the block.

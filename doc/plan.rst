@@ -549,7 +549,12 @@ tap report gives for every run.
 
 The top's own flops hang on a separate tree from the clock pin.
 It is balanced to the mean arrival at the partitions' flops, which is the
-tap delay plus the partition's insertion delay from its timing view.
+tap delay plus the partition's insertion delay, read on the routed
+partition's extracted wires.
+A flop that the tree builder hangs more than 40 um from its leaf buffer
+moves to the nearest leaf of the same tree, since a 69 um leaf wire broke
+the clock slew limit, and the clock-tree stage reports the farthest flop
+(39.6 um in top-route-8).
 Insertion to every flop is at most 590 ps and skew at most 100 ps,
 measured flat across both levels.
 

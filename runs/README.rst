@@ -227,3 +227,21 @@ so every figure that passes through them is an estimate.
      - 0
      - 0 router violations; DRC and LVS not run
      - 2,065 um2 of top cells, hold buffers 6.30%
+   * - `top-route-8 <top-route-8.rst>`_
+     - dpd_top
+     - leaf wires bounded to 40 um, balance to the routed partition's insertion; routed, ECO, GDS; whole sign-off stopped with DRC and mutants unfinished
+     - +1.1 at sign-off
+     - 0
+     - -0.4 FF at sign-off (one scan endpoint; the ECO skipped bracketed names)
+     - 0
+     - 0 router violations, routing and LVS pass; DRC not finished
+     - 2,046 um2 of top cells, hold buffers 5.44%
+   * - `flat-timing-4 <flat-timing-4.rst>`_
+     - both levels, flat
+     - extracted and stitched across the partition boundary, SS and FF, both modes (top-route-8)
+     - -44.7 (``scan_in[12]`` into ``u_channel6``, functional mode), +9.7 on the scan outputs
+     - not kept
+     - +11.7 SS, -0.4 FF
+     - not applicable
+     - not applicable
+     - insertion 493.1 ps and skew 67.0 ps at SS, 72.0 ps at FF

@@ -11,28 +11,33 @@ The top level `dpd_top` holds eight copies of the hardened partition
 on its own clock, the coefficient write link, the page-swap sequencer, the
 peak monitors with PA mute, and the pipeline stations on the south edge.
 
-<img src="runs/images/top-route-6.png" width="360" alt="dpd_top after routing">
+<img src="runs/images/top-route-8.png" width="360" alt="dpd_top after routing">
 
 The design is **not signed off**.
 The RTL is frozen (see the specification, section RTL freeze).
 Both levels are routed to GDS with their ECO stage.
 The partition routes clean and its whole sign-off run gives SIGNOFF PASS
-(partition-route-7, built by `make signoff` from a clean checkout).
-The top, built on that partition's views, routes clean and meets setup,
-hold and slew in sign-off (top-route-6); its whole sign-off run passes 26 checks,
-DRC and LVS among them, and fails on one clock pin's slew at TT and on the
-static drop of one supply rail in the south strip. The next top
-(top-route-7) mends the drop (1.16%) but not the clock slew, which moved
-to another far leaf, and its sink change broke hold at two flip-flops.
-Flat timing across both levels meets every path class but one scan output
-budget, -4.6 ps (flat-timing-3).
+(partition-route-7, and again in the `make signoff` run from a clean
+checkout, make-signoff-1).
+The latest top (top-route-8) routes clean and passes every sign-off check
+that reported before we stopped the run for a fix, clock slew and static
+drop among them, but one: hold at FF misses by 0.4 ps on one scan path in
+the top, which the ECO stage could not mend because it skipped every cell
+with a bracket in its name. That is fixed and not yet run in a build.
+Flat timing across both levels, now with the wires of the nets that cross
+the partition boundary counted in full, meets the scan output budget that
+it missed before and misses setup on two scan inputs in the functional
+mode (-44.7 ps: an unbuffered 300-um top wire gives 475 ps of slew at a
+partition pin, flat-timing-4) and the same 0.4 ps of hold.
 Every miss stands in `signoff/pending` with its figure.
 
 ## Targets
 
 Figures come from the runs named in `runs/`, each built from the commit
-that its record names; top-route-6 is the last top with a whole sign-off
-run, and top-route-7 the last routed top, with the strip straps' fix. Sign-off and flat figures are on extracted wires.
+that its record names; top-route-6 is the last top with a complete whole
+sign-off run, and top-route-8 the last routed top (its whole run stopped
+with DRC and mutants unfinished). Sign-off and flat figures are on
+extracted wires.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -40,22 +45,22 @@ run, and top-route-7 the last routed top, with the strip straps' fix. Sign-off a
 | throughput | 1 sample a cycle a channel | 1.0 | bench `workload` |
 | RTL coverage | 90% of lines and branches | 99.5% lines, 99.4% branches, one line excluded with its reason | `signoff --only coverage` (in CI) |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (28 and 18 with `--seed 2`) | `signoff --only mutants` |
-| setup at SS, flat | slack 0 | -4.6 ps on the `scan_out[15]` output budget in the functional mode; every other class met (+2.2 ps inside each partition, +24.0 ps station to partition) | flat-timing-3 |
-| hold at SS and FF, flat | slack 0 | met: +1.5 ps at SS (a south input), +0.2 ps at FF (a scan input in the top) | flat-timing-3 |
+| setup at SS, flat | slack 0 | -44.7 ps and -10.1 ps on two scan inputs in the functional mode (`scan_in[12]` into `u_channel6`, 475 ps of slew on a top wire); the scan outputs met (+9.7 ps), +2.2 ps inside each partition, +47.0 ps station to partition, +119.8 ps on the link hops | flat-timing-4 |
+| hold at SS and FF, flat | slack 0 | +11.7 ps at SS; -0.4 ps at FF on one scan path in the top, +1.6 ps inside each partition, +7.8 ps station to partition | flat-timing-4 |
 | partition setup / hold, sign-off | slack 0 | +0.82 ps / +1.6 ps | partition-route-7 |
-| top setup / hold, sign-off on the partition's views | slack 0 | +14.5 ps / +0.2 ps | top-route-6 |
-| H-tree tap spread | 15 ps at SS and FF | 1.4 ps at SS, 1.0 ps at FF | top-route-6, `make check-htree` |
-| insertion / skew, flat | 590 ps / 100 ps | 505.7 / 94.4 ps at SS, 311.8 / 54.2 ps at FF | flat-timing-3, `make check-clock-tree` |
-| hold buffers | under 8% of cell area | partition 3.42%, top 6.08% | `make check-cells` on partition-route-7 and top-route-6 |
-| SLVT share | at most 35% | partition 18.31%, top 9.64% | `make check-cells` on the same |
-| static IR drop | 2% top, 1% partition | partition 0.644% (4.5 mV); top VDD 1.40%, VSS 6.12% on one rail of the south strip (top-route-6), then 1.29% and 1.16% (top-route-7) | partition-route-7, top-route-6, top-route-7 |
+| top setup / hold, sign-off on the partition's views | slack 0 | +1.1 ps / -0.4 ps at FF (one endpoint) | top-route-8 (+14.5 / +0.2 ps in top-route-6) |
+| H-tree tap spread | 15 ps at SS and FF | 6.1 ps at SS, 5.5 ps at FF | top-route-8, `make check-htree` |
+| insertion / skew, flat | 590 ps / 100 ps | 493.1 / 67.0 ps at SS, 322.3 / 72.0 ps at FF | flat-timing-4, `make check-clock-tree` |
+| hold buffers | under 8% of cell area | partition 3.42%, top 5.44% | `make check-cells` on partition-route-7 and top-route-8 |
+| SLVT share | at most 35% | partition 18.31%, top 9.72% | `make check-cells` on the same |
+| static IR drop | 2% top, 1% partition | partition 0.644% (4.5 mV); top VDD 0.93%, VSS 0.90% | partition-route-7, top-route-8 |
 | partition power at the workload | | 14.15 mW, 5.7 mW of it in the register files | partition-route-7 |
 | partition outline, frozen | 52% utilization | 87.048 x 129.600 um, 51.67% at floorplan, 56.26% routed | partition-cts-1, partition-route-7 |
 | die outline, frozen | 1.25:1 | 391.176 x 314.280 um (1.245:1) | top-cts-1 |
 | channels between partitions | at most 12 um | 11.88 um between columns; rows abut | floorplan check on both routed levels |
 | scan chains | 18 at the die, every flop on a chain | 2,691 and 2,690 flops in each partition, 2,060 and 104 in the top, all shifting | `make check-scan` on the routed netlists |
 | control outputs after reset | never unknown | none unknown, every channel disabled and enabled | `make check-four-state` |
-| routing, DRC, LVS | clean | partition clean (0 router violations, DRC and LVS pass); top: 0 router violations, LVS pass, DRC pass (256 of 1,280 windows) | partition-route-7, top-route-6 |
+| routing, DRC, LVS | clean | partition clean (0 router violations, DRC and LVS pass); top: 0 router violations, routing and LVS pass (top-route-8), DRC pass on 256 of 1,280 windows (top-route-6; not finished in top-route-8) | partition-route-7, top-route-6, top-route-8 |
 
 ## Build and test
 
@@ -101,41 +106,44 @@ Weaknesses that the checks show or that we found by reasoning:
   early paths, and gives 10 ps more hold uncertainty to the 265 flip-flops
   behind the south inputs, whose hold the routed wires cut by about 15 ps
   (top-route-3); neither is in the sign-off constraints. Flat timing is
-  the check of both (flat-timing-3 meets hold everywhere).
-- The top's south strip had one supply rail, VSS at y = 52.92 um, that met
-  the strip straps only in the channels: sign-off read 6.12% of drop at
-  its east end once repair had filled that row (top-route-6). The straps
-  now stop 0.81 um from a partition instead of 1.08, and the drop is 1.16%
-  on VSS and 1.29% on VDD (top-route-7, sign-off's ir check alone).
-- The top's clock tree builder now and then hangs one flip-flop on a leaf
-  far away: `response_rdata[15]` 69 um away with 65.9 ps of slew at TT
-  against 60 (top-route-6), then `g_channel[3].u_peak_monitor.threshold[0]`
-  104 um away with 75.8 ps (top-route-7); the first was the latest
-  flip-flop of the flat tree (skew 94.4 ps at SS against 100). Moving the
-  halo band's flip-flops to the west tree mended the first but moved two
-  channel flip-flops that then missed hold by 13 ps; the flow now moves
-  only those west of the partitions (not yet routed). Leaf wires are not
-  yet bounded: on the clock-tree stage run alone with that rule, the far
-  south-tree sink is gone but the west tree's own leaf 6 reaches 64.8 um
-  to `link_source[31]`.
+  the check of both (flat-timing-4 meets hold on every partition output
+  and south input).
+- The top's clock tree is balanced at SS only. Since the balance target
+  became the routed partition's insertion, the top's flip-flops stand 7 ps
+  before the partitions' mean at SS but 27 ps before it at FF, where the
+  top's delay chain shrinks less than the partitions' trees; flat skew
+  is 67.0 ps at SS and 72.0 ps at FF, and hold from station to partition
+  at FF is down to 7.8 ps (flat-timing-4).
 - Partition output pins of a link hop can lie on the far sides of both
   partitions of a mirrored column: `link_channel2[4]` runs 186 um from
   `u_channel2` to `u_channel4` over both partitions, where no repeater may
   stand. The 50% slew margin buffers such nets in the channel between them
   (no slew miss in top-route-6), but the pin sides were not chosen for it.
-- Flat setup misses by 4.6 ps on the functional mode's output budget of
-  `scan_out[15]`, which `u_channel7`'s last chain flip-flop drives across
-  the die to the west edge (flat-timing-3); the top's sign-off on the views
-  meets it.
+- The partition's timing views set no slew limit on their pins, so the
+  top's repair leaves long wires into a partition unbuffered: `scan_in[12]`
+  reaches `u_channel6` over 300 um from a buffer at the west edge, with
+  475 ps of slew at the pin, and the cell behind the pin then misses setup
+  by 44.7 ps flat while the top's own timing meets the pin's arc. The top
+  flow does not yet limit slew at partition pins (flat-timing-4).
 - The ECO changes Vt flavours only, so it moves no cell and routes nothing
-  again; it cannot size a cell or add a buffer. OpenROAD's resizer stopped
+  again; it cannot size a cell or add a buffer. Until now it also skipped
+  every cell with a bracket in its name (bus flip-flops among them),
+  since it looked the timer's names up in the database, which escapes
+  them; top-route-8's hold miss of 0.4 ps found no candidate for that
+  reason. The fix swaps 8 top cells and 14 partition cells in ECO sessions
+  on top-route-8's databases; no build has run it yet. OpenROAD's resizer stopped
   on the routed database when it could (RSZ-0074, then a crash in its
   unbuffer move, partition-route-3).
 - The ECO session's own timing after many swaps is not trusted: one test
   read -437.8 ps where a fresh session read -2.5 ps on the written
   database, so the final stage times the result afresh.
-- The flat runs leave 384 drivers without parasitics, which we have not
-  examined.
+- Flat timing read the top's parasitics alone last until flat-timing-3,
+  and checked the annotation before that read, so the 1,203 top nets that
+  enter a partition lacked their wire inside it, and a large slew at the
+  partition pin went unseen. It now reads each copy's file after the
+  top's and checks afterwards. The 384 drivers it reports without
+  parasitics are the register files' unused read-data outputs (12 bits of
+  each of the 32), which have no load.
 - The four-state simulation's clock-gate model passes an unknown enable as
   a clock edge, so it is weaker for an unknown gate enable than for a
   closed gate, and the top's scan shift runs in two-state Verilator with two
