@@ -122,24 +122,6 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -
   > $report_dir/7_cts_hold.rpt
 report_clock_skew -setup > $report_dir/7_cts_skew.rpt
 
-# INSERTION
-# Mean, least and greatest arrival of the clock's active edge at the flip-flops and at the register files,
-# a line for each corner, for the top's tree. The latencies come from the sign-off file that the SDC sources.
-set arrivals [dict create]
-dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
-  set group [expr {[string match fakeregfile* [[[$pin instance] cell] name]] ? "macros" : "flops"}]
-  dict for {corner seconds} $corners { dict lappend arrivals "$corner $group" [expr {$seconds * 1e12}] }
-}
-set file [open $report_dir/clock_insertion.txt w]
-foreach key [lsort [dict keys $arrivals]] {
-  set values [dict get $arrivals $key]
-  puts $file [format "%s mean %.1f min %.1f max %.1f count %d" $key \
-    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
-    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
-}
-close $file
-puts [exec cat $report_dir/clock_insertion.txt]
-
 if {[catch {check_placement -verbose} message]} {
   write_db [file rootname $::env(OUTPUT_DB)]-failed.odb
   error $message

@@ -41,10 +41,12 @@ foreach corner {SS FF} {
   }
 }
 # INSERTION
-# As the clock-tree stage's report, read on the extracted wires, for the top's tree. The clock-tree stage's
-# estimate was 19.7 ps over them at SS (309.2 against 289.5 ps), and a top balanced to it clocked its
-# flip-flops 31 ps after the partitions' (flat clock tree on top-route-6), so that the top's port budgets
-# counted from 31 ps later than flat timing's.
+# Mean, least and greatest arrival of the clock's active edge at the flip-flops and at the register files,
+# a line for each corner, for the top's tree. The latencies come from the sign-off file that the SDC sources.
+# Read on the extracted wires: the clock-tree stage's estimate, which the top used until top-route-7, was
+# 19.7 ps over them at SS (309.2 against 289.5 ps), and a top balanced to it clocked its flip-flops 31 ps
+# after the partitions' (flat clock tree on top-route-6), so that its port budgets counted from 31 ps later
+# than flat timing's.
 set arrivals [dict create]
 dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
   set group [expr {[string match fakeregfile* [[[$pin instance] cell] name]] ? "macros" : "flops"}]
