@@ -63,34 +63,3 @@ read_constraints $view_sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 write_timing_model -library_name $::env(DESIGN)_$view -cell_name $::env(DESIGN) $output
-
-# INPUT SLEW LIMIT
-# The model gives each input one setup and one hold value, taken at an ideal edge, so the top's timing reads no
-# effect of a slow edge at a partition input. With no limit there, the top left scan_in[12] unbuffered for
-# 300 um into u_channel6, with 475 ps of slew at the pin: the top read +63.9 ps of setup, flat timing -44.7 ps
-# (flat-timing-4). Every data input gets a limit, which the top's repair and sign-off then hold; the clock pin
-# has the clock limits. The value is a chosen margin, not measured against the slews that the partition's own
-# input buffers see.
-set input_slew_limit 100.0   ;# ps
-set file [open $output]
-set lines [split [read $file] "\n"]
-close $file
-set out {}
-set pin ""
-set limited 0
-foreach line $lines {
-  lappend out $line
-  if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} continue
-  if {$pin ne "" && [regexp {^(\s*)direction : input;} $line -> indent]} {
-    if {$pin ni {clk VDD VSS}} {
-      lappend out "${indent}max_transition : $input_slew_limit;"
-      incr limited
-    }
-  }
-  set pin ""
-}
-if {!$limited} { error "no input pin found in $output" }
-set file [open $output w]
-puts -nonewline $file [join $out "\n"]
-close $file
-puts "Slew limit of $input_slew_limit ps on $limited input pins"
