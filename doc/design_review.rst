@@ -10,11 +10,12 @@ datapath rules.
 Bench runs are those of the top-level testbench.
 Every bench run named below passes.
 DR-6, DR-8 and DR-9 rest on the routed runs of both levels
-(partition-route-7, top-route-6, flat-timing-3). There the register file
-inputs met hold at FF by 10.2 ps flat, with hold buffers at 3.42% of the
-partition's area, and the partition's drop was 0.644%. Flat timing met
-every path class, the south-edge port paths among them, but one: the
-functional mode's output budget of ``scan_out[15]``, by 4.6 ps.
+(partition-route-7 and -8, top-route-9, flat-timing-5). There the register
+file inputs met hold at FF by 10.2 ps flat, with hold buffers at 3.42% of
+the partition's area, and the partition's drop was 0.644%. Flat timing
+met every path class, the south-edge port paths and the scan outputs'
+budgets among them, but the scan inputs in the functional mode: two miss
+setup, by up to 43.2 ps, behind an unbuffered top wire into a partition.
 
 .. list-table::
    :header-rows: 1

@@ -245,3 +245,40 @@ so every figure that passes through them is an estimate.
      - not applicable
      - not applicable
      - insertion 493.1 ps and skew 67.0 ps at SS, 72.0 ps at FF
+   * - `make-signoff-1 <make-signoff-1.rst>`_
+     - both levels
+     - ``make signoff`` from a clean checkout (commit of top-route-7's flow fixes): to GDS, whole sign-off of each level, own checks
+     - +0.82 partition, +1.6 top at sign-off; -5.9 flat
+     - 0
+     - +1.60 / +0.43 FF at sign-off
+     - 0
+     - partition clean; top: 1 M2 spacing violation at ``u_channel6``'s edge; DRC and LVS pass at both levels
+     - partition identical to partition-route-7
+   * - `partition-route-8 <partition-route-8.rst>`_
+     - dpd_channel
+     - partition-route-7 with the corrected ECO (14 swaps); sign-off slack and electrical only
+     - +0.81 at sign-off
+     - 0
+     - +3.40 FF at sign-off
+     - 0
+     - not run
+     - SLVT 18.44%
+   * - `top-probe-1 <top-probe-1.rst>`_
+     - dpd_top
+     - slew limits of 100 and 300 ps on the partition views' inputs, to global route; rejected
+     - -77.3 and -28.3 at global route
+     - not kept
+     - not run
+     - 0
+     - not run
+     - 4,365 and 3,027 buffers for slew
+   * - `top-route-9 <top-route-9.rst>`_
+     - dpd_top
+     - the corrected ECO at both levels; routed, ECO, GDS; sign-off slack, clocks, electrical, routing and ir only
+     - +1.0 at sign-off
+     - 0
+     - +3.75 FF at sign-off
+     - 0
+     - 0 router violations, routing passes; DRC and LVS not run
+     - 2,046 um2 of top cells, hold buffers 5.44%
+

@@ -11,33 +11,33 @@ The top level `dpd_top` holds eight copies of the hardened partition
 on its own clock, the coefficient write link, the page-swap sequencer, the
 peak monitors with PA mute, and the pipeline stations on the south edge.
 
-<img src="runs/images/top-route-8.png" width="360" alt="dpd_top after routing">
+<img src="runs/images/top-route-9.png" width="360" alt="dpd_top after routing">
 
 The design is **not signed off**.
 The RTL is frozen (see the specification, section RTL freeze).
-Both levels are routed to GDS with their ECO stage.
-The partition routes clean and its whole sign-off run gives SIGNOFF PASS
-(partition-route-7, and again in the `make signoff` run from a clean
-checkout, make-signoff-1).
-The latest top (top-route-8) routes clean and passes every sign-off check
-that reported before we stopped the run for a fix, clock slew and static
-drop among them, but one: hold at FF misses by 0.4 ps on one scan path in
-the top, which the ECO stage could not mend because it skipped every cell
-with a bracket in its name. That is fixed and not yet run in a build.
+Both levels are routed to GDS with their ECO stage, and `make signoff`
+has run end to end from a clean checkout (make-signoff-1): it signed the
+partition off (SIGNOFF PASS, identical to partition-route-7) and built and
+checked the top, whose sign-off failed on one M2 spacing violation at a
+partition's edge and on two stale pending rows.
+The latest top (top-route-9, on the partition with the corrected ECO,
+partition-route-8) routes clean and passes every sign-off check that was
+run on it: setup, hold, clock slew, electrical, routing and static drop.
+Its whole sign-off run, DRC and LVS among them, has not been made; DRC
+last passed on top-route-6.
 Flat timing across both levels, now with the wires of the nets that cross
-the partition boundary counted in full, meets the scan output budget that
-it missed before and misses setup on two scan inputs in the functional
-mode (-44.7 ps: an unbuffered 300-um top wire gives 475 ps of slew at a
-partition pin, flat-timing-4) and the same 0.4 ps of hold.
+the partition boundary counted in full, misses setup on scan inputs in the
+functional mode, where an unbuffered 300-um top wire gives 475 ps of slew
+at a partition pin (flat-timing-5); hold meets everywhere.
 Every miss stands in `signoff/pending` with its figure.
 
 ## Targets
 
 Figures come from the runs named in `runs/`, each built from the commit
-that its record names; top-route-6 is the last top with a complete whole
-sign-off run, and top-route-8 the last routed top (its whole run stopped
-with DRC and mutants unfinished). Sign-off and flat figures are on
-extracted wires.
+that its record names; top-route-6 and make-signoff-1 are the tops with a
+complete whole sign-off run, and top-route-9 the last routed top (sign-off
+checks of timing, slew, routing and drop only). Sign-off and flat figures
+are on extracted wires.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -45,22 +45,22 @@ extracted wires.
 | throughput | 1 sample a cycle a channel | 1.0 | bench `workload` |
 | RTL coverage | 90% of lines and branches | 99.5% lines, 99.4% branches, one line excluded with its reason | `signoff --only coverage` (in CI) |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (28 and 18 with `--seed 2`) | `signoff --only mutants` |
-| setup at SS, flat | slack 0 | -44.7 ps and -10.1 ps on two scan inputs in the functional mode (`scan_in[12]` into `u_channel6`, 475 ps of slew on a top wire); the scan outputs met (+9.7 ps), +2.2 ps inside each partition, +47.0 ps station to partition, +119.8 ps on the link hops | flat-timing-4 |
-| hold at SS and FF, flat | slack 0 | +11.7 ps at SS; -0.4 ps at FF on one scan path in the top, +1.6 ps inside each partition, +7.8 ps station to partition | flat-timing-4 |
-| partition setup / hold, sign-off | slack 0 | +0.82 ps / +1.6 ps | partition-route-7 |
-| top setup / hold, sign-off on the partition's views | slack 0 | +1.1 ps / -0.4 ps at FF (one endpoint) | top-route-8 (+14.5 / +0.2 ps in top-route-6) |
-| H-tree tap spread | 15 ps at SS and FF | 6.1 ps at SS, 5.5 ps at FF | top-route-8, `make check-htree` |
+| setup at SS, flat | slack 0 | -43.2 ps and -17.6 ps on two scan inputs in the functional mode (`scan_in[12]` into `u_channel6`, 475 ps of slew on a top wire); the scan outputs met (+9.0 ps), +2.2 ps inside each partition, +47.0 ps station to partition, +119.8 ps on the link hops | flat-timing-5 |
+| hold at SS and FF, flat | slack 0 | met: +11.7 ps at SS; +3.4 ps at FF inside each partition, +3.7 ps in the top, +8.5 ps station to partition | flat-timing-5 |
+| partition setup / hold, sign-off | slack 0 | +0.82 ps / +1.6 ps (whole run PASS); +0.81 ps / +3.40 ps with the corrected ECO | partition-route-7, make-signoff-1; partition-route-8 |
+| top setup / hold, sign-off on the partition's views | slack 0 | +1.0 ps / +3.75 ps | top-route-9 |
+| H-tree tap spread | 15 ps at SS and FF | 6.1 ps at SS, 5.5 ps at FF | top-route-8 and top-route-9, `make check-htree` |
 | insertion / skew, flat | 590 ps / 100 ps | 493.1 / 67.0 ps at SS, 322.3 / 72.0 ps at FF | flat-timing-4, `make check-clock-tree` |
-| hold buffers | under 8% of cell area | partition 3.42%, top 5.44% | `make check-cells` on partition-route-7 and top-route-8 |
+| hold buffers | under 8% of cell area | partition 3.42%, top 5.44% | `make check-cells` on partition-route-7 and top-route-8 (top-route-9 alike) |
 | SLVT share | at most 35% | partition 18.31%, top 9.72% | `make check-cells` on the same |
-| static IR drop | 2% top, 1% partition | partition 0.644% (4.5 mV); top VDD 0.93%, VSS 0.90% | partition-route-7, top-route-8 |
+| static IR drop | 2% top, 1% partition | partition 0.644% (4.5 mV); top VDD 0.93%, VSS 0.90% | partition-route-7, top-route-9 |
 | partition power at the workload | | 14.15 mW, 5.7 mW of it in the register files | partition-route-7 |
 | partition outline, frozen | 52% utilization | 87.048 x 129.600 um, 51.67% at floorplan, 56.26% routed | partition-cts-1, partition-route-7 |
 | die outline, frozen | 1.25:1 | 391.176 x 314.280 um (1.245:1) | top-cts-1 |
 | channels between partitions | at most 12 um | 11.88 um between columns; rows abut | floorplan check on both routed levels |
 | scan chains | 18 at the die, every flop on a chain | 2,691 and 2,690 flops in each partition, 2,060 and 104 in the top, all shifting | `make check-scan` on the routed netlists |
 | control outputs after reset | never unknown | none unknown, every channel disabled and enabled | `make check-four-state` |
-| routing, DRC, LVS | clean | partition clean (0 router violations, DRC and LVS pass); top: 0 router violations, routing and LVS pass (top-route-8), DRC pass on 256 of 1,280 windows (top-route-6; not finished in top-route-8) | partition-route-7, top-route-6, top-route-8 |
+| routing, DRC, LVS | clean | partition clean (0 router violations, DRC and LVS pass); top: 0 router violations and routing passes (top-route-9), DRC and LVS pass on 256 of 1,280 windows (top-route-6; make-signoff-1 also, with one M2 spacing violation in routing) | partition-route-7, top-route-6, make-signoff-1, top-route-9 |
 
 ## Build and test
 
@@ -106,8 +106,7 @@ Weaknesses that the checks show or that we found by reasoning:
   early paths, and gives 10 ps more hold uncertainty to the 265 flip-flops
   behind the south inputs, whose hold the routed wires cut by about 15 ps
   (top-route-3); neither is in the sign-off constraints. Flat timing is
-  the check of both (flat-timing-4 meets hold on every partition output
-  and south input).
+  the check of both (flat-timing-5 meets hold everywhere).
 - The top's clock tree is balanced at SS only. Since the balance target
   became the routed partition's insertion, the top's flip-flops stand 7 ps
   before the partitions' mean at SS but 27 ps before it at FF, where the
@@ -123,15 +122,18 @@ Weaknesses that the checks show or that we found by reasoning:
   top's repair leaves long wires into a partition unbuffered: `scan_in[12]`
   reaches `u_channel6` over 300 um from a buffer at the west edge, with
   475 ps of slew at the pin, and the cell behind the pin then misses setup
-  by 44.7 ps flat while the top's own timing meets the pin's arc. The top
-  flow does not yet limit slew at partition pins (flat-timing-4).
+  by 44.7 ps flat while the top's own timing meets the pin's arc
+  (flat-timing-4). A slew limit on the views' inputs of 100 or 300 ps cost
+  the top 71 or 22 ps of setup at global route on long nets from one
+  channel-0 flip-flop to the far partitions (top-probe-1), so the flow has
+  none yet.
 - The ECO changes Vt flavours only, so it moves no cell and routes nothing
   again; it cannot size a cell or add a buffer. Until now it also skipped
   every cell with a bracket in its name (bus flip-flops among them),
   since it looked the timer's names up in the database, which escapes
   them; top-route-8's hold miss of 0.4 ps found no candidate for that
-  reason. The fix swaps 8 top cells and 14 partition cells in ECO sessions
-  on top-route-8's databases; no build has run it yet. OpenROAD's resizer stopped
+  reason. With the fix the ECO swapped 14 partition cells and 4 top cells
+  (partition-route-8, top-route-9), and the hold miss is gone. OpenROAD's resizer stopped
   on the routed database when it could (RSZ-0074, then a crash in its
   unbuffer move, partition-route-3).
 - The ECO session's own timing after many swaps is not trusted: one test
@@ -148,14 +150,11 @@ Weaknesses that the checks show or that we found by reasoning:
   a clock edge, so it is weaker for an unknown gate enable than for a
   closed gate, and the top's scan shift runs in two-state Verilator with two
   random start states instead of from all-X.
-- `make signoff` has not yet run end to end. From a clean checkout it built
-  the partition and its views, signed the partition off (SIGNOFF PASS,
-  partition-route-7) and built the top; then the top's clock-tree stamp,
-  which found the partition's insertion report by wildcard when make
-  started, had changed, and the top was being built again when we stopped
-  the run. The report is now a named prerequisite. The top of that build
-  matched top-route-3 figure for figure; top-route-6 was built with
-  `make top-gds` on a copy of that partition.
+- `make signoff` ran end to end once, at the commit before this
+  session's clock and ECO fixes (make-signoff-1, 4 h 30 min on 10
+  threads); the head has not been run that way. That top's router left one
+  M2 spacing violation against a partition's west edge, and the route stage
+  goes on with violations left, leaving them to sign-off.
 - A sample already in the output stations when `rst_n` falls can leave
   unmuted in the reset's first cycles, because the trip clears before the
   stations flush. The specification does not order the two yet.
