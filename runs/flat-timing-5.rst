@@ -59,3 +59,15 @@ the corrected ECO at both levels. The two scan inputs still miss setup in
 the functional mode, -43.2 ps (``scan_in[12]`` into ``u_channel6``, the
 same unbuffered top wire) and -17.6 ps (``scan_in[9]`` into
 ``u_channel4``); every other class meets setup.
+
+Clock tree to every flip-flop, flat, and the cell shares (``make
+check-clock-tree check-cells check-htree`` on the same build):
+
+::
+
+   CLOCK TREE PASS SS: insertion 493.1 ps (limit 590), skew 67.0 ps (limit 100)
+   CLOCK TREE PASS FF: insertion 322.3 ps (limit 590), skew 72.0 ps (limit 100)
+   dpd_channel: hold buffers 3.42%, SLVT 18.31%; dpd_top: hold buffers 5.44%, SLVT 9.72%
+   H-tree tap spread 6.1 ps at SS, 5.5 ps at FF (limit 15)
+
+The clock network is top-route-8's, and so are these figures.

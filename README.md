@@ -50,8 +50,8 @@ are on extracted wires.
 | partition setup / hold, sign-off | slack 0 | +0.82 ps / +1.6 ps (whole run PASS); +0.81 ps / +3.40 ps with the corrected ECO | partition-route-7, make-signoff-1; partition-route-8 |
 | top setup / hold, sign-off on the partition's views | slack 0 | +1.0 ps / +3.75 ps | top-route-9 |
 | H-tree tap spread | 15 ps at SS and FF | 6.1 ps at SS, 5.5 ps at FF | top-route-8 and top-route-9, `make check-htree` |
-| insertion / skew, flat | 590 ps / 100 ps | 493.1 / 67.0 ps at SS, 322.3 / 72.0 ps at FF | flat-timing-4, `make check-clock-tree` |
-| hold buffers | under 8% of cell area | partition 3.42%, top 5.44% | `make check-cells` on partition-route-7 and top-route-8 (top-route-9 alike) |
+| insertion / skew, flat | 590 ps / 100 ps | 493.1 / 67.0 ps at SS, 322.3 / 72.0 ps at FF | flat-timing-4 and flat-timing-5, `make check-clock-tree` |
+| hold buffers | under 8% of cell area | partition 3.42%, top 5.44% | `make check-cells` on partition-route-8 and top-route-9 |
 | SLVT share | at most 35% | partition 18.31%, top 9.72% | `make check-cells` on the same |
 | static IR drop | 2% top, 1% partition | partition 0.644% (4.5 mV); top VDD 0.93%, VSS 0.90% | partition-route-7, top-route-9 |
 | partition power at the workload | | 14.15 mW, 5.7 mW of it in the register files | partition-route-7 |
@@ -79,7 +79,7 @@ of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make check-*-bad` | each own check on its bad input, which must fail |
 | `signoff run signoff/dpd_top.toml` | sign-off of a level; `--only` for groups, `-D build=DIR` for another build root, `-D channel_report=FILE` for the partition's whole run that the top's decks rely on |
 
-`.ci/run` installs what is missing and calls `make -j 3 ci`, which took 13 minutes on a clean checkout alone and 21 minutes beside layout runs (commit "Record top-route-6").
+`.ci/run` installs what is missing and calls `make -j 3 ci`, which took 13 minutes on a clean checkout alone (commit "Record top-route-6") and 17 minutes beside layout runs (commit "Revert the 100-ps slew limit ...").
 
 ## Open items
 
