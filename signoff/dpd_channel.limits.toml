@@ -20,3 +20,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0                # scan shift at 200 MHz
 uncertainty_ns = [0.010, 0.024]
+
+# Outline frozen at RTL freeze: 87.048 x 129.600 um, from 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 11282

@@ -93,3 +93,8 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 26
+
+# Die frozen at RTL freeze: 391.176 x 314.280 um (1.245:1)
+[[goal]]
+figure = "die_area_um2"
+max = 122939
