@@ -54,6 +54,7 @@
       "+test=main_reset",
       "+test=register_reset",
       "+test=reset_sweep",
+      "+test=reset_stations",
       "+test=boundaries"
     ]
   },

@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before any design work,
 by working concrete cases through it and recomputing its budgets.
 Each finding below has its failing case, its severity, the fix now in
 the specification or the reason for none, and the run that covers it.
-DR-10 and DR-11 were found later, in the specification's reset and
+DR-10 to DR-12 were found later, in the specification's reset and
 datapath rules.
 Bench runs are those of the top-level testbench.
 Every bench run named below passes.
@@ -138,3 +138,13 @@ setup, by up to 43.2 ps, behind an unbuffered top wire into a partition.
        data with ``out_valid`` low (the specification, section
        Datapath).
      - bench run ``gaps``, with single and multi-cycle gaps
+   * - DR-12
+     - A tripped channel let one sample out unmuted at the fifth edge
+       after ``rst_n`` fell, because the reset cleared the trip at edge 4
+       while the output stations still held samples that it had muted.
+     - high
+     - The channel's reset copy clears the second output station at the
+       edge that clears the trip, so every output is zero from edge 4
+       (the interface specification, section Resets).
+     - bench run ``reset_stations``, which trips several channels under
+       valid traffic, pulses ``rst_n`` and checks the pins at every edge

@@ -202,6 +202,26 @@ Partition ports
      - 2 each
      - scan chains
 
+Resets
+------
+
+The minimum length of each reset and the state that it clears are given in
+the specification, section "Resets".
+Here the first rising edge of ``clk`` after ``rst_n`` falls is edge 1.
+
+- From edge 4 on, ``ch<n>_out_i``, ``ch<n>_out_q`` and ``ch<n>_out_valid`` are
+  zero on every channel, and they stay zero until the channel is enabled
+  again after the reset.
+- Up to edge 3 the outputs follow the normal rules, and a tripped channel
+  stays muted.
+  Its trip is cleared at edge 4, together with its output stations, so no
+  sample leaves the block unmuted after ``rst_n`` falls.
+- ``pa_mute[n]`` falls after that, through its synchronizer on ``reg_clk``.
+- The four edges are the two synchronizer stages, the registered reset copy
+  and the output station.
+  When ``rst_n`` falls too close to edge 1 to be taken by it, each step comes
+  one edge later.
+
 Register handshake
 ------------------
 

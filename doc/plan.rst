@@ -443,6 +443,17 @@ The partition is six landing pitches high and a whole number of sites and
 M5 tracks wide.
 The channels between columns stay at 11.88 um.
 
+Changes after the freeze, each with its reason:
+
+- Every partition's ``rst_n`` and ``in_page`` come from flip-flops of their
+  own, which synthesis keeps.
+  Synthesis had merged the equal copies into one flop of channel 0 that
+  drove the pins of all eight partitions over up to 300 um, so that a slew
+  limit on the partition inputs cost 22 to 71 ps of setup (run top-probe-1).
+- The second output station is cleared by the channel's reset copy at the
+  edge that clears the trip, so that a tripped channel lets no sample out
+  unmuted in the first cycles of a main reset (design review, DR-12).
+
 Inside the partition
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -557,6 +568,30 @@ the clock slew limit, and the clock-tree stage reports the farthest flop
 (39.6 um in top-route-8).
 Insertion to every flop is at most 590 ps and skew at most 100 ps,
 measured flat across both levels.
+
+We balance at SS only, where setup binds.
+The partition's insertion is mostly cell delay and the top's tree is
+mostly M6 and M7 wire, and the two scale differently from SS to FF, so no
+one tree balances both corners.
+At FF the top's flops then sit about 27 ps ahead of the partitions' mean,
+which eats into hold from the stations into the partitions and adds to the
+flat skew.
+Flat timing on top-route-9 still met that hold by 8.5 ps at FF after the
+top's hold repair, and flat skew was 72.0 ps at FF against the 100 ps
+limit, so the SS balance leaves those margins.
+Balancing at FF instead would cost the same 27 ps of setup at SS on every
+station path.
+
+A partition's timing view has one clock-to-output arc for each output,
+the late one, because ``write_timing_model`` takes only late arrivals.
+Early paths from a partition output then start later in the top's own
+timing and in sign-off than they really do.
+On flat-timing-2 the early clock-to-output was 0.85 of the view's at SS
+and 0.80 at FF, and partition-to-station hold read 32 to 51 ps better at
+the top than flat.
+The top's hold repair therefore derates the partitions' arcs early by the
+lower figure, 0.80, and flat timing stays the hold check of every path
+that starts at a partition output.
 
 Partition clock
 ~~~~~~~~~~~~~~~

@@ -14,6 +14,7 @@ package dpd_ref_pkg;
   localparam int DRAIN_CYCLES = 32;
   localparam int CHAIN_CYCLES = 8;
   localparam int MAIN_RESET_CYCLES = 16;
+  localparam int RESET_ZERO_EDGE = 4;       // clk edge after rst_n falls from which every output is zero
   localparam int REGISTER_RESET_CYCLES = 4;
 
   // REGISTER MAP

@@ -1275,6 +1275,68 @@ package dpd_tb_tests_pkg;
       drive_out_of_order(plan);
     endtask
 
+    // OUTPUT STATIONS IN MAIN RESET: tripped channels stay muted, then every output is zero
+    task test_reset_stations();
+      logic [7:0] tripped;
+      bit quiet;
+      load_pages(4'b0001, TAPS_IDENTITY, 0, 0);
+      for (int round = 0; round < 4; round++) begin
+        case (round)
+          0: tripped = 8'hFF;
+          1: tripped = 8'hA5;
+          2: tripped = 8'h5A;
+          default: tripped = 8'(rng.range(1, 254));
+        endcase
+        for (int n = 0; n < CHANNELS; n++) begin
+          generator[n].valid_mode = VALID_ALWAYS;
+          generator[n].amplitude_mode = AMPLITUDE_FIXED;
+          generator[n].fixed_i = 16'(1000 + 100 * n + round);
+          generator[n].fixed_q = 16'(-2000 - 100 * n);
+        end
+        start_traffic(8'hFF);
+        for (int n = 0; n < CHANNELS; n++) begin
+          if (tripped[n]) begin
+            write_register(ADDRESS_THRESH + n, 32'd500);
+          end
+        end
+        wait_cycles(PIN_LATENCY + 8);
+        read_expect(ADDRESS_ALARM, {24'd0, tripped});
+
+        // Both stations hold valid nonzero samples, muted at the pins of tripped channels
+        @(negedge pins.clk);
+        for (int n = 0; n < CHANNELS; n++) begin
+          quiet = pins.out_i[n] == 0 && pins.out_q[n] == 0;
+          if (pins.out_valid[n] !== 1'b1 || quiet != tripped[n]) begin
+            fail($sformatf("cycle %0d channel %0d: before the reset valid %0b data %04h %04h, tripped %0b", cycle, n,
+                           pins.out_valid[n], pins.out_i[n], pins.out_q[n], tripped[n]));
+          end
+        end
+        @(posedge pins.clk);
+        main_reset_start();
+        for (int edge_count = 1; edge_count <= MAIN_RESET_CYCLES + 8; edge_count++) begin
+          @(posedge pins.clk);
+          @(negedge pins.clk);
+          for (int n = 0; n < CHANNELS; n++) begin
+            quiet = pins.out_i[n] == 0 && pins.out_q[n] == 0;
+            if (tripped[n] && !quiet) begin
+              fail($sformatf("cycle %0d channel %0d: tripped channel let valid %0b data %04h %04h out unmuted at edge %0d after rst_n fell",
+                             cycle, n, pins.out_valid[n], pins.out_i[n], pins.out_q[n], edge_count));
+            end
+            if (edge_count >= RESET_ZERO_EDGE && (pins.out_valid[n] !== 1'b0 || !quiet)) begin
+              fail($sformatf("cycle %0d channel %0d: valid %0b data %04h %04h at edge %0d after rst_n fell, expected zero from edge %0d",
+                             cycle, n, pins.out_valid[n], pins.out_i[n], pins.out_q[n], edge_count, RESET_ZERO_EDGE));
+            end
+          end
+          if (edge_count == MAIN_RESET_CYCLES) begin
+            main_reset_end();
+          end
+        end
+        wait_cycles(rng.range(1, 20));
+      end
+      start_traffic(8'hFF);
+      wait_cycles(200);
+    endtask
+
     virtual task run_test();
       case (test_name)
         "workload": test_workload();
@@ -1288,6 +1350,7 @@ package dpd_tb_tests_pkg;
         "main_reset": test_main_reset();
         "register_reset": test_register_reset();
         "reset_sweep": test_reset_sweep();
+        "reset_stations": test_reset_stations();
         default: fail($sformatf("no test named %s", test_name));
       endcase
     endtask

@@ -24,6 +24,19 @@ foreach block [expr {[info exists ::env(BLOCKS)] ? $::env(BLOCKS) : ""}] {
   setparam -unset TAPS t:$block
 }
 
+# REGISTER COPIES
+# Registers named *_copy give each destination a flop of its own, such as every partition's reset and page.
+# opt_merge would fold the equal copies into one flop that drives all eight partitions across the die, so their
+# flops are kept. A name listed for a design must find its flops, so a renamed register stops the run.
+set register_copies [dict create dpd_top {*.reset_copy *.page_copy}]
+if {[dict exists $register_copies $design]} {
+  yosys proc
+  foreach name [dict get $register_copies $design] {
+    select -assert-min 1 w:$name %ci1:+\$dff\[Q\] t:\$dff %i
+    setattr -set keep 1 w:$name %ci1:+\$dff\[Q\] t:\$dff %i
+  }
+}
+
 # GENERIC SYNTHESIS
 # Fast carry chains and Booth multipliers, no generic ABC pass and no full-adder cells: the kit's FAx1 and
 # HAxp5 are slow at SS, and the final ABC run maps the whole gate netlist for delay.

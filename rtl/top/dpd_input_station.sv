@@ -22,6 +22,7 @@ module dpd_input_station (
   logic [15:0] first_i;
   logic [15:0] first_q;
   logic        first_valid;
+  logic [1:0]  page_copy;      // one per partition, kept through synthesis
 
   // FIRST STATION
   always_ff @(posedge station_clk) begin
@@ -40,7 +41,9 @@ module dpd_input_station (
   // The page stays on the free-running clock because the partition's
   // write check follows it while the channel is off.
   always_ff @(posedge clk) begin
-    out_page <= (strobe_station & armed) ? armed_page : active_page;
+    page_copy <= (strobe_station & armed) ? armed_page : active_page;
   end
+
+  assign out_page = page_copy;
 
 endmodule

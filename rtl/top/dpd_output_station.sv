@@ -2,6 +2,7 @@
 
 module dpd_output_station (
   input  logic        station_clk,   // gated with the channel
+  input  logic        reset_n,
   input  logic [15:0] partition_i,
   input  logic [15:0] partition_q,
   input  logic        partition_valid,
@@ -25,10 +26,18 @@ module dpd_output_station (
   end
 
   // SECOND STATION
+  // The reset clears it at the edge that clears the trip, so a sample that the
+  // trip muted cannot leave unmuted while the stations flush.
   always_ff @(posedge station_clk) begin
-    pin_i     <= mute_data ? '0 : monitor_i;
-    pin_q     <= mute_data ? '0 : monitor_q;
-    pin_valid <= monitor_valid;
+    if (!reset_n) begin
+      pin_i     <= '0;
+      pin_q     <= '0;
+      pin_valid <= 1'b0;
+    end else begin
+      pin_i     <= mute_data ? '0 : monitor_i;
+      pin_q     <= mute_data ? '0 : monitor_q;
+      pin_valid <= monitor_valid;
+    end
   end
 
 endmodule

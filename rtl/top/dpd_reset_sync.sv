@@ -18,9 +18,16 @@ module dpd_reset_sync #(
     .q   (reset_sync_n)
   );
 
-  // Registered stage
-  always_ff @(posedge clk) begin
-    reset_n <= {COPIES{reset_sync_n}};
+  // REGISTERED COPIES
+  // Synthesis keeps the flops behind every *_copy register, so each destination has a driver of its own.
+  for (genvar k = 0; k < COPIES; k++) begin : g_copy
+    logic reset_copy;
+
+    always_ff @(posedge clk) begin
+      reset_copy <= reset_sync_n;
+    end
+
+    assign reset_n[k] = reset_copy;
   end
 
 endmodule

@@ -322,7 +322,7 @@ module dpd_top (
       .output_pass    (output_pass[n])
     );
 
-    // The stations clear through their forced zeros, so their gate is open in reset.
+    // The stations clear through their forced zeros and the output reset, so their gate is open in reset.
     dpd_clock_gate u_station_gate (
       .clk         (clk),
       .enable      (chan_enable[n] | ~channel_reset_n[n]),
@@ -349,6 +349,7 @@ module dpd_top (
 
     dpd_output_station u_output_station (
       .station_clk     (station_clk),
+      .reset_n         (channel_reset_n[n]),
       .partition_i     (partition_out_i[n]),
       .partition_q     (partition_out_q[n]),
       .partition_valid (partition_out_valid[n]),
