@@ -63,3 +63,35 @@ read_constraints $view_sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 write_timing_model -library_name $::env(DESIGN)_$view -cell_name $::env(DESIGN) $output
+
+# INPUT SLEW LIMIT
+# The model holds one setup and one hold value an input, taken at the budget's input edge, so a slower edge at
+# a pin goes unseen at the top. Every data input gets the budget's late edge as its limit, which the top's
+# repair and sign-off then hold.
+set input_slew_limit ""
+foreach line $sdc_text {
+  if {[regexp {^set_input_transition -max ([0-9.]+) \[all_inputs -no_clocks\]} $line -> input_slew_limit]} break
+}
+if {$input_slew_limit eq ""} { error "no input transition for the data inputs in $::env(SDC_FILE)" }
+set file [open $output]
+set lines [split [read $file] "\n"]
+close $file
+set out {}
+set pin ""
+set limited 0
+foreach line $lines {
+  lappend out $line
+  if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} continue
+  if {$pin ne "" && [regexp {^(\s*)direction : input;} $line -> indent]} {
+    if {$pin ni {clk VDD VSS}} {
+      lappend out "${indent}max_transition : $input_slew_limit;"
+      incr limited
+    }
+  }
+  set pin ""
+}
+if {!$limited} { error "no input pin found in $output" }
+set file [open $output w]
+puts -nonewline $file [join $out "\n"]
+close $file
+puts "Slew limit of $input_slew_limit ps on $limited input pins"

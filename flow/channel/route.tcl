@@ -8,10 +8,16 @@ set_thread_count $::env(NUM_THREADS)
 set_routing_layers -signal M2-M5 -clock M4-M5
 
 # DETAILED ROUTE
-# ROUTE_ITERATIONS, when make gives it, caps the router's repair passes for a quick run; the violations
-# left then stand in the database for sign-off's routing check.
+# ROUTE_ITERATIONS, when make gives it, caps the router's repair passes for a quick run.
 set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : $route_iterations}]
 detailed_route -output_drc $report_dir/9_route_drc.rpt -droute_end_iter $iterations -verbose 1
 
-puts "Router violations: [drt::detailed_route_num_drvs] after at most $iterations repair passes"
+set violations [drt::detailed_route_num_drvs]
+puts "Router violations: $violations after at most $iterations repair passes"
+
+# A route with violations left is unfinished: the stage fails, and keeps the database aside for the report.
+if {$violations > 0} {
+  write_db [file rootname $::env(OUTPUT_DB)]_violations.odb
+  error "the router left $violations violations ($report_dir/9_route_drc.rpt)"
+}
 write_db $::env(OUTPUT_DB)

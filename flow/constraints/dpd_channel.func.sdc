@@ -19,7 +19,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_case_analysis 0 [get_ports scan_enable]
 
 # BOUNDARY
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Late edges at the data inputs are taken at 150 ps, which the timing views then set as each input's limit
+# for the top. The slowest are the back row's south pins, whose wires cross the front row with no room for a
+# repeater (up to 169 ps at SS in top-route-9, with drivers sized for the library's 320 ps). Early paths
+# keep the port driver's sharper edge.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+set_driving_cell -min -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_input_transition -max 150 [all_inputs -no_clocks]
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
