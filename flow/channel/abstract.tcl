@@ -67,10 +67,10 @@ write_timing_model -library_name $::env(DESIGN)_$view -cell_name $::env(DESIGN) 
 # INPUT SLEW LIMIT
 # The model holds one setup and one hold value an input, taken at the budget's input edge, so a slower edge at
 # a pin goes unseen at the top. Every data input gets the budget's late edge as its limit, which the top's
-# repair and sign-off then hold.
+# repair and sign-off then hold. The clock and the scan enable keep the port driver's edge and no limit.
 set input_slew_limit ""
 foreach line $sdc_text {
-  if {[regexp {^set_input_transition -max ([0-9.]+) \[all_inputs -no_clocks\]} $line -> input_slew_limit]} break
+  if {[regexp {^set_input_transition -max ([0-9.]+) \$data_inputs} $line -> input_slew_limit]} break
 }
 if {$input_slew_limit eq ""} { error "no input transition for the data inputs in $::env(SDC_FILE)" }
 set file [open $output]
@@ -83,7 +83,7 @@ foreach line $lines {
   lappend out $line
   if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} continue
   if {$pin ne "" && [regexp {^(\s*)direction : input;} $line -> indent]} {
-    if {$pin ni {clk VDD VSS}} {
+    if {$pin ni {clk scan_enable VDD VSS}} {
       lappend out "${indent}max_transition : $input_slew_limit;"
       incr limited
     }
