@@ -494,6 +494,13 @@ lands in all eight copies.
 The back-row sample buses and the link hops cross the front-row
 partitions on M6 and M7 in the top.
 Their repeaters stand only in the channels and the strips.
+The scan ports on the west edge are up to 400 um from their partitions'
+south pins, so each scan net gets a fixed repeater chain at about the
+channels' pitch: down the west strip, then along the south strip to a
+front-row pin, or along the back row's south edge with a repeater in each
+channel.
+The resizer had left such a net with 975 ps of slew after removing its
+own repeaters again.
 
 Layers
 ~~~~~~
@@ -510,6 +517,17 @@ Layers
    * - top
      - M1 to M7 (H-tree on M6 and M7)
      - M8 and M9
+
+The partition's abstract blocks each of its layers up to the outline.
+A via on the last top track outside an edge can then stand closer to
+that blockage than the next layer's spacing allows, although a wire on
+the same track is clean (one M2 spacing violation at ``u_channel6``'s
+west edge in make-signoff-1).
+The top's floorplan therefore blocks, on its own layer, every track
+parallel to a partition edge that is nearer than its vias allow: one
+track on M3, M5 and M7 at the east and west edges, and on M4 and M6 at
+the north and south edges where the grid comes that close.
+A route stage that ends with violations left fails.
 
 Clock tree
 ----------
@@ -758,3 +776,24 @@ The partition needs little of its share: each of these ports meets a
 register, a clock gate or a short buffer tree inside.
 The figures are those of the partition's sign-off configuration and are
 checked again once the top's clock tree exists.
+
+Every data input (samples, page, link and scan) is timed inside the
+partition with a late edge of 150 ps, and the timing views give each of
+them that figure as its slew limit, so that the top buffers every long
+wire into a partition.
+The slowest inputs are the back row's south pins, whose wires cross the
+front row on M6 and M7 with no room for a repeater: up to 169 ps at SS
+in top-route-9, with drivers sized for the library's 320 ps.
+The 150-ps edge moves each input's setup value in the views by about
+40 ps against the port driver's 16-ps edge.
+The control inputs (``rst_n``, ``chan_enable``, ``chan_id``) keep the port
+driver's edge inside the partition, since a 60-ps edge there left the
+clock-tree stage's hold repair no setup room near their roots (it ran out
+of buffers after 2,181, against 12).
+The top drives them from copies placed beside the pins, and the views give
+them a 60-ps limit.
+Up to that limit their setup values in the views are optimistic by up to
+15 ps (``chan_enable`` into the output registers on partition-route-8's
+database), which flat timing covers.
+The scan enable and the clock keep the port driver's edge and get no
+limit.

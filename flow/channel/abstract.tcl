@@ -66,32 +66,50 @@ write_timing_model -library_name $::env(DESIGN)_$view -cell_name $::env(DESIGN) 
 
 # INPUT SLEW LIMIT
 # The model holds one setup and one hold value an input, taken at the budget's input edge, so a slower edge at
-# a pin goes unseen at the top. Every data input gets the budget's late edge as its limit, which the top's
-# repair and sign-off then hold. The clock and the scan enable keep the port driver's edge and no limit.
-set input_slew_limit ""
+# a pin goes unseen at the top. Each data input gets the budget's late edge as its limit and each control input
+# the budget's transition limit, which the top's repair and sign-off then hold. The clock and the scan enable
+# get none.
+set groups {}
+set limits {}
 foreach line $sdc_text {
-  if {[regexp {^set_input_transition -max ([0-9.]+) \$data_inputs} $line -> input_slew_limit]} break
+  if {[regexp {^set (data|control)_inputs \[get_ports \{([^\}]*)\}\]} $line -> group patterns]} {
+    dict set groups $group [string map {{[*]} *} $patterns]
+  }
+  if {[regexp {^set_input_transition -max ([0-9.]+) \$data_inputs} $line -> value]} { dict set limits data $value }
+  if {[regexp {^set_max_transition ([0-9.]+) \$control_inputs} $line -> value]} { dict set limits control $value }
 }
-if {$input_slew_limit eq ""} { error "no input transition for the data inputs in $::env(SDC_FILE)" }
+foreach group {data control} {
+  if {![dict exists $groups $group] || ![dict exists $limits $group]} {
+    error "no $group inputs or no limit for them in $::env(SDC_FILE)"
+  }
+}
 set file [open $output]
 set lines [split [read $file] "\n"]
 close $file
 set out {}
 set pin ""
-set limited 0
+set limited {}
 foreach line $lines {
   lappend out $line
   if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} continue
   if {$pin ne "" && [regexp {^(\s*)direction : input;} $line -> indent]} {
-    if {$pin ni {clk scan_enable VDD VSS}} {
-      lappend out "${indent}max_transition : $input_slew_limit;"
-      incr limited
+    foreach group {data control} {
+      foreach pattern [dict get $groups $group] {
+        if {[string match $pattern $pin]} {
+          lappend out "${indent}max_transition : [dict get $limits $group];"
+          dict incr limited $group
+          break
+        }
+      }
     }
   }
   set pin ""
 }
-if {!$limited} { error "no input pin found in $output" }
+foreach group {data control} {
+  if {![dict exists $limited $group]} { error "no $group input pin found in $output" }
+}
 set file [open $output w]
 puts -nonewline $file [join $out "\n"]
 close $file
-puts "Slew limit of $input_slew_limit ps on $limited input pins"
+puts "Slew limits: [dict get $limits data] ps on [dict get $limited data] data inputs,\
+  [dict get $limits control] ps on [dict get $limited control] control inputs"

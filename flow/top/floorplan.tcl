@@ -125,6 +125,68 @@ dict for {inst want} $placed {
   lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# EDGE TRACKS
+# Each partition's abstract blocks every layer up to its outline. A via on the last track outside an edge
+# can then stand closer to the blockage than the adjacent layer's spacing, although a wire on that track is
+# clean: the router left one such M2 spacing violation at u_channel6's west edge, on an M3 track 27 nm out
+# (make-signoff-1). Every track parallel to an edge and nearer than its vias allow is blocked on its own layer.
+set tech [ord::get_db_tech]
+set routing_layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 2 && [$layer getRoutingLevel] <= 7} {
+    lappend routing_layers $layer
+  }
+}
+set edge_blockages 0
+foreach layer $routing_layers {
+  set level [$layer getRoutingLevel]
+  set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+  set half_width [expr {[$layer getWidth] / 2}]
+  set need [expr {$half_width + [$layer getSpacing]}]
+  foreach via [$tech getVias] {
+    set boxes [$via getBoxes]
+    if {[lsearch -exact [lmap box $boxes { [$box getTechLayer] getName }] [$layer getName]] < 0} continue
+    foreach box $boxes {
+      set other [$box getTechLayer]
+      if {[$other getType] ne "ROUTING" || $other eq $layer} continue
+      if {abs([$other getRoutingLevel] - $level) != 1 || [$other getRoutingLevel] < 2 || [$other getRoutingLevel] > 7} continue
+      set extent [expr {$vertical ? max(-[$box xMin], [$box xMax]) : max(-[$box yMin], [$box yMax])}]
+      set need [expr {max($need, $extent + [$other getSpacing])}]
+    }
+  }
+  set grid [$block findTrackGrid $layer]
+  set tracks [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]
+  foreach inst $partitions {
+    set box [$inst getBBox]
+    if {$vertical} {
+      lassign [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] low high along_low along_high
+    } else {
+      lassign [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]] low high along_low along_high
+    }
+    set below {}
+    set above {}
+    foreach track $tracks {
+      if {$track < $low && $low - $track < $need} { lappend below $track }
+      if {$track > $high && $track - $high < $need} { lappend above $track }
+    }
+    set strips {}
+    if {[llength $below]} { lappend strips [list [expr {[tcl::mathfunc::min {*}$below] - $half_width}] $low] }
+    if {[llength $above]} { lappend strips [list $high [expr {[tcl::mathfunc::max {*}$above] + $half_width}]] }
+    foreach strip $strips {
+      lassign $strip from to
+      set start [expr {$along_low - $need}]
+      set end [expr {$along_high + $need}]
+      if {$vertical} {
+        odb::dbObstruction_create $block $layer $from $start $to $end
+      } else {
+        odb::dbObstruction_create $block $layer $start $from $end $to
+      }
+      incr edge_blockages
+    }
+  }
+}
+puts "Edge track blockages: $edge_blockages"
+
 # ROWS AND TAPS
 # No row is left under a partition, and a hard blockage over each keeps repair and hold buffers off them too.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -20,6 +20,69 @@ remove_buffers
 global_placement -timing_driven -routability_driven -density $place_density
 
 source $::env(FLOW_ROOT)/top/stitch.tcl
+
+# CONTROL COPIES
+# Each partition's reset and page copies move beside its pins, so that the wire inside the 350-ps budget is
+# short and the long one runs a whole cycle from the synchronizer. A front-row pin gets its copy in the
+# south strip below it, a back-row pin in the nearer side channel.
+set halo_dbu [dbu $partition_halo]
+set row_dbu [dbu 0.27]
+set column_box {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend column_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set core [$block getCoreArea]
+set array_south [tcl::mathfunc::min {*}[lmap box $column_box { lindex $box 1 }]]
+set moved 0
+for {set n 0} {$n < 8} {incr n} {
+  set partition [$block findInst u_channel$n]
+  set box [$partition getBBox]
+  foreach pin_name {rst_n in_page[0] in_page[1]} {
+    set iterm [$partition findITerm $pin_name]
+    # The flop has only QN, so an inverter may stand between it and the pin
+    set driver [[$iterm getNet] getFirstOutput]
+    set cells {}
+    while {$driver ne "NULL" && [regexp {^(INV|BUF)} [[[$driver getInst] getMaster] getName]]} {
+      lappend cells [$driver getInst]
+      set input [lsearch -inline -all -not [lmap term [[$driver getInst] getITerms] {
+        expr {[$term isInputSignal] ? $term : "NULL"}
+      }] NULL]
+      if {[llength $input] != 1} { error "u_channel$n/$pin_name: no single input on [[$driver getInst] getName]" }
+      set driver [[lindex $input 0] getNet]
+      set driver [expr {$driver eq "NULL" ? "NULL" : [$driver getFirstOutput]}]
+    }
+    if {$driver eq "NULL" || ![regexp {^(SDF|DFF)} [[[$driver getInst] getMaster] getName]]} {
+      error "u_channel$n/$pin_name is not driven by a flip-flop"
+    }
+    lappend cells [$driver getInst]
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[$load getInst] getName] ne "u_channel$n" && [[[$load getInst] getMaster] isBlock]} {
+        error "the copy on u_channel$n/$pin_name also drives [[$load getInst] getName]"
+      }
+    }
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    if {[$box yMin] == $array_south} {
+      set x $pin_x
+      set y [expr {[$box yMin] - $halo_dbu - $row_dbu}]
+    } else {
+      set flop_width [[[$driver getInst] getMaster] getWidth]
+      set west_x [expr {[$box xMin] - $halo_dbu - $row_dbu - $flop_width}]
+      set east_x [expr {[$box xMax] + $halo_dbu + $row_dbu}]
+      set east_room [expr {[$core xMax] - $east_x - $flop_width}]
+      set x [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x || $east_room < 0 ? $west_x : $east_x}]
+      set y [$box yMin]
+    }
+    foreach cell $cells {
+      $cell setLocation [expr {round($x)}] [expr {round($y)}]
+      incr moved
+    }
+  }
+}
+puts "Control copies moved beside their partition pins: $moved cells"
+
 repair_tie_fanout -separation 1.0 [join $tie_high /]
 repair_tie_fanout -separation 1.0 [join $tie_low /]
 
@@ -36,6 +99,135 @@ if {$findings ne ""} { error "check_setup:\n$findings" }
 # With the enable free, so that its port gets a buffer too
 free_scan_enable
 buffer_ports -inputs -outputs -buffer_cell $buffer_cell
+
+# SCAN WIRES
+# The scan ports stand on the west edge, up to 400 um from their partitions' south pins. The resizer's own
+# buffers for them landed over the partitions and were legalized far off, or were removed again by timing
+# repair, which left a 300-um wire with up to 975 ps of slew into u_channel7 (estimate after placement).
+# Each scan net gets a repeater chain: down the west strip, then east along the south strip to a front-row
+# pin, or along the back row's south edge to a back-row pin, with the repeaters there only in the
+# channels. Their spacing follows the channels' pitch, since the budget leaves no time for a repeater every
+# 45 um (-175.8 ps at global route into u_channel6). Chain cells and nets are held, so that repair neither
+# removes nor rebuffers them.
+set repeater_cell BUFx16f_ASAP7_75t_R
+set repeater_step [dbu 100.0]
+set array_west [tcl::mathfunc::min {*}[lmap box $column_box { lindex $box 0 }]]
+set west_x [expr {([$core xMin] + $array_west - $halo_dbu) / 2}]
+set channels {}
+for {set column 0} {$column < 3} {incr column} {
+  set west [$block findInst u_channel[expr {2 * $column}]]
+  set east [$block findInst u_channel[expr {2 * $column + 2}]]
+  lappend channels [expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2}]
+}
+proc line_points {from to step} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set points {}
+  for {set distance $step} {$distance < $length - $step / 3} {set distance [expr {$distance + $step}]} {
+    set fraction [expr {double($distance) / $length}]
+    lappend points [list [expr {round($x0 + $fraction * ($x1 - $x0))}] [expr {round($y0 + $fraction * ($y1 - $y0))}]]
+  }
+  return $points
+}
+set held {}
+set repeaters 0
+foreach port [concat [get_ports scan_in*] [get_ports scan_out*]] {
+  set name [get_full_name $port]
+  set bterm [$block findBTerm $name]
+  if {[regexp {scan_(in|out)\[(16|17)\]} $name]} continue
+  set port_y [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2}]
+  # Buffers that placement and buffer_ports left on the net go first, and the port joins the partition pin
+  set port_net [$bterm getNet]
+  set net $port_net
+  set removed {}
+  while {1} {
+    set terms {}
+    foreach term [$net getITerms] {
+      if {[string match scan_in* $name] ? [$term isInputSignal] : [$term isOutputSignal]} { lappend terms $term }
+    }
+    if {[llength $terms] != 1} { error "$name: [llength $terms] pins on [$net getName]" }
+    set term [lindex $terms 0]
+    set inst [$term getInst]
+    if {[[$inst getMaster] isBlock]} break
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} { error "$name: [$inst getName] on its net is no buffer" }
+    lappend removed $inst
+    set net [[$inst findITerm [expr {[string match scan_in* $name] ? "Y" : "A"}]] getNet]
+  }
+  if {[llength $removed]} {
+    set nets {}
+    foreach inst $removed {
+      foreach iterm [$inst getITerms] {
+        set other [$iterm getNet]
+        if {$other ne "NULL" && $other ne $port_net && [$other getSigType] eq "SIGNAL"} { lappend nets $other }
+      }
+    }
+    $term disconnect
+    $term connect $port_net
+    foreach inst $removed { odb::dbInst_destroy $inst }
+    foreach other [lsort -unique $nets] {
+      if {![llength [$other getITerms]] && ![llength [$other getBTerms]]} { odb::dbNet_destroy $other }
+    }
+  }
+
+  # The partition pin, and at the port end the port buffer if there is one
+  set port_terms [$port_net getITerms]
+  if {[llength $port_terms] != 1} { error "$name: [llength $port_terms] pins on the port's net" }
+  set port_term [lindex $port_terms 0]
+  set port_buffer ""
+  if {[[[$port_term getInst] getMaster] isBlock]} {
+    set partition_term $port_term
+    if {[string match scan_out* $name]} {
+      set port_location [list [um [[$bterm getBBox] xMax]] [um $port_y]]
+      set port_buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $buffer_cell -net [get_nets -quiet [$port_net getName]] \
+        -location $port_location -buffer_name scan_port]]
+    }
+  } else {
+    set port_buffer [$port_term getInst]
+    set inner_net [expr {[string match scan_in* $name] ? [[$port_buffer findITerm Y] getNet] : [[$port_buffer findITerm A] getNet]}]
+    set partition_term ""
+    foreach term [$inner_net getITerms] {
+      if {[[[$term getInst] getMaster] isBlock]} { set partition_term $term }
+    }
+    if {$partition_term eq ""} {
+      error "$name: no partition pin behind its port buffer [$port_buffer getName] on [$inner_net getName]:\
+        [lmap term [$inner_net getITerms] { $term getName }]"
+    }
+  }
+  set pin_x [expr {([[$partition_term getBBox] xMin] + [[$partition_term getBBox] xMax]) / 2}]
+  set pin_y [[$partition_term getBBox] yMin]
+  # Chain points from the port end to the partition end
+  set points [line_points [list $west_x $port_y] [list $west_x [expr {$pin_y == $array_south ? $array_south - $halo_dbu - [dbu 3.0] : $pin_y}]] $repeater_step]
+  if {$pin_y == $array_south} {
+    set south_y [expr {$array_south - $halo_dbu - [dbu 3.0]}]
+    lappend points [list $west_x $south_y]
+    set points [concat $points [line_points [list $west_x $south_y] [list $pin_x $south_y] $repeater_step]]
+  } else {
+    lappend points [list $west_x $pin_y]
+    foreach channel $channels {
+      if {$channel < $pin_x} { lappend points [list $channel $pin_y] }
+    }
+  }
+  # Repeaters are inserted from the load end, each driving the one before it
+  set ordered [expr {[string match scan_in* $name] ? [lreverse $points] : $points}]
+  set load [expr {[string match scan_in* $name] ? $partition_term : [$port_buffer findITerm A]}]
+  set index 0
+  foreach point $ordered {
+    set cell_name "scan_repeater_[regsub -all {\W} $name _]_$index"
+    set load_pin [get_pins -quiet [$load getName]]
+    if {[llength $load_pin] != 1} { error "$name: pin [$load getName] not found" }
+    set repeater [sta::sta_to_db_inst [insert_buffer -buffer_cell $repeater_cell -load_pins $load_pin \
+      -location [list [um [lindex $point 0]] [um [lindex $point 1]]] -buffer_name $cell_name]]
+    lappend held $repeater [[$repeater findITerm Y] getNet]
+    incr repeaters
+    set load [$repeater findITerm A]
+    incr index
+  }
+  lappend held [$load getNet]
+}
+# Held once every chain stands, since no buffer goes in ahead of a held cell
+foreach object $held { $object setDoNotTouch 1 }
+puts "Scan wires: $repeaters repeaters"
 
 # REPAIR
 estimate_parasitics -placement
