@@ -3,6 +3,8 @@
 # checks. A failing check does not stop the others; the target fails at the end if any failed.
 SIGNOFF_CHECKS := check-floorplan-final check-htree check-clock-tree flat-timing check-cells check-latency \
   check-scan check-four-state
+# The hand-off folder last, from the same databases and the flat run above
+SIGNOFF_CHECKS += handoff
 
 .PHONY: signoff signoff-channel signoff-top signoff-checks
 

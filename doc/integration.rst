@@ -13,35 +13,108 @@ partition ``dpd_channel``, on ASAP7 at 1228.8 MHz.
 Hand-over
 ---------
 
-Make is to build every item below from a clean checkout.
-Today ``make signoff`` builds both levels to GDS with their netlists and
-parasitics, the partition's abstract and timing views, the H-tree's tap
-report and the flat timing report. No target writes the top's own
-abstract and timing model yet.
+``make handoff`` writes every item below into one folder,
+``handoff`` under the build root, from the routed databases of both
+levels.
+A level whose final files are missing is built first, but existing final
+files are taken as they are, so the hand-off always describes the
+databases that were built.
+The views are then read back in OpenROAD (``read_back.txt``): each LEF and
+each Liberty view loads, each Liberty view holds every signal pin of its
+LEF, the top's supply pins are on M9, and the top's LEF holds the south
+pins in the held order.
+``make handoff-check-bad`` shows that the read-back fails on a top LEF
+with two south pins swapped and on a truncated Liberty view.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - content
-   * - block GDS
-     - ``dpd_top`` with the eight partitions in place
-   * - abstract and timing model
-     - LEF of ``dpd_top``, and Liberty at SS and at FF, each written
-       with one corner loaded
-   * - netlist, parasitics, constraints
-     - gate netlist, SPEF for each corner, SDC for the ``func`` and
-       ``shift`` modes
-   * - partition GDS
-     - ``dpd_channel``, with its port budgets
-   * - pin order
-     - the south-edge pins, west to east
-   * - H-tree
-     - the script that builds it, and its tap report with the tap delays
-       and the tap-to-tap spread at SS and FF
+     - file
+     - make target
+   * - block GDS, the eight partitions merged
+     - ``dpd_top.gds``
+     - ``handoff`` (from ``top-gds``)
+   * - block abstract
+     - ``dpd_top.lef``
+     - ``handoff``
+   * - block timing model, ``func`` mode
+     - ``dpd_top_SS.lib``, ``dpd_top_FF.lib``
+     - ``handoff``
+   * - block netlist and parasitics
+     - ``dpd_top.v``, ``dpd_top.spef``
+     - ``handoff`` (from ``top-final``)
+   * - block constraints
+     - ``dpd_top.func.sdc``, ``dpd_top.shift.sdc``
+     - ``handoff``
+   * - partition GDS and abstract
+     - ``dpd_channel.gds``, ``dpd_channel.lef``
+     - ``handoff`` (from ``channel-gds``, ``channel-abstract``)
+   * - partition timing views
+     - ``dpd_channel_SS.lib``, ``dpd_channel_TT.lib``,
+       ``dpd_channel_FF.lib``
+     - ``handoff`` (from ``channel-abstract``)
+   * - partition netlist and parasitics
+     - ``dpd_channel.v``, ``dpd_channel.spef``
+     - ``handoff`` (from ``channel-final``)
+   * - partition port budgets
+     - ``dpd_channel.func.sdc``
+     - ``handoff``
+   * - south-edge pins, west to east, checked against the held order
+     - ``south_pins.txt``
+     - ``handoff-pins``
+   * - H-tree script and its tap report at SS and FF
+     - ``htree.tcl``, ``htree_taps.txt``
+     - ``handoff`` (from ``check-htree``)
    * - flat timing report
-     - both levels with extracted parasitics, setup at SS and hold at SS
-       and FF
+     - ``flat_timing.txt``
+     - ``handoff`` (from ``flat-timing``)
+   * - port budgets used by the top, per partition copy
+     - ``port_budgets.txt``
+     - ``handoff-budgets``
+   * - read-back of the views
+     - ``read_back.txt``
+     - ``handoff-check``
+
+The port budget report takes each copy's mean clock arrival at its own
+flip-flops from the flat run at SS, and gives, for each port group, the
+budget of the partition's sign-off configuration (350 ps, and 500 ps on
+the write link), the part that the top uses and what is left.
+For an input the top's part runs from that mean arrival to the latest
+arrival at the first cells inside the copy.
+For an output it runs from the copy's driver to the top's capturing
+register, less the setup uncertainty that the partition's budget already
+holds.
+OpenSTA gives no time at a hierarchical pin, so the short wire between
+the partition edge and that first cell or driver counts with the top.
+
+What the views do not carry:
+
+- The block's model, like the partition's views (section Partition
+  timing views), has one clock-to-output arc for each output, from late
+  arrivals only, and one setup and one hold value for each input, so
+  hold at the block's outputs is read better on it than in flat timing.
+  It is taken at an ideal input edge and carries no input slew limit.
+- The block's model has ``min_clock_tree_path`` and
+  ``max_clock_tree_path`` arcs on ``clk`` that do not give the insertion
+  to the block's flip-flops.
+  On top-route-9 they read 172 and 184 ps at SS, against 430 to 474 ps
+  at the block's flip-flops flat, and at FF the minimum (239 ps) is above
+  the maximum (132 ps).
+  The mean arrival in the Clock section is the figure to balance to.
+- The kit has one set of extraction rules, so one SPEF for each level
+  serves every corner.
+- The abstracts' obstructions cover the whole outline on every layer that
+  the level uses, M9 included, so the top's supply pins (USE POWER and
+  USE GROUND, 18 straps each on M9) lie inside the M9 obstruction.
+- The SDC files source the sign-off tool's ``sdc.tcl`` for
+  ``at_mean_arrival``, which sets the budgets against the register
+  nearest the mean clock arrival.
+  A tool without it needs that reference named in its place.
+- The register file has no layout in the kit, so its cell is empty in
+  both GDS files.
+- The block's netlist keeps the fill, decap and tap cells, which have no
+  timing view.
 
 South-edge pin order
 --------------------
@@ -126,6 +199,26 @@ The clock gates' test enables are on ``scan_enable``.
      - top, ``clk`` domain
    * - 17
      - top, ``reg_clk`` domain
+
+Partition timing views
+----------------------
+
+Each corner's view of ``dpd_channel`` is written in an OpenROAD session
+with only that corner loaded, from the partition's budget constraints
+without their port drivers.
+
+- Every data input carries a ``max_transition`` of 150 ps, the late input
+  edge that the partition's own timing assumed, and every control input
+  one of 60 ps (the specification, section Partition port budgets).
+  The top's repair and sign-off keep every partition pin within them.
+- ``write_timing_model`` writes one clock-to-output arc per output, from
+  late arrivals only, and one setup and one hold value per input.
+  Paths that start at a partition output therefore start later in the
+  top's early timing than they do flat.
+  On flat-timing-2 the gap on partition-to-station hold was 32 to 51 ps.
+  Flat timing across both levels is the hold check of those paths, and the
+  top's hold repair derates the partitions' arcs early by 0.80 to make up
+  for the gap (the specification, section Clock tree).
 
 Power feed
 ----------

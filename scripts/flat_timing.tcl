@@ -221,6 +221,10 @@ if {$worst_hop ne ""} {
   report_checks -path_delay min {*}[lindex $worst_hop 1] -format full_clock -digits 1 >> $report_dir/excerpt.txt
 }
 
+# PARTITION BOUNDARY
+# Times at every copy's ports, for the hand-off's port budget report
+if {$mode eq "func" && $corner eq "SS" && $clock_tree_built} { source $::env(FLOW_ROOT)/handoff/boundary.tcl }
+
 if {[llength $misses] && [info exists ::env(SLACK_FAILS)] && $::env(SLACK_FAILS)} {
   error "[llength $misses] path classes with negative slack"
 }

@@ -1,0 +1,114 @@
+# HAND-OFF TO CHIP INTEGRATION
+# Views of both levels, the pin list, the H-tree with its tap report, the flat timing report and the port budgets,
+# in one folder. The flow's final files are taken as they are: a missing one is built by the flow, but one that
+# exists is not rebuilt for a newer stamp, so that the hand-off always describes the databases that were built.
+HO := $(BUILD_ROOT)/handoff
+HANDOFF_OPENROAD := openroad -no_init -no_splash -threads 1 -exit
+handoff_input = $(if $(wildcard $(1)),,$(1))
+
+HANDOFF_TOP := $(addprefix $(HO)/$(TOP),.gds .lef _SS.lib _FF.lib .v .spef .func.sdc .shift.sdc)
+HANDOFF_CHANNEL := $(addprefix $(HO)/$(CHANNEL),.gds .lef _SS.lib _TT.lib _FF.lib .v .spef .func.sdc)
+HANDOFF_REPORTS := $(addprefix $(HO)/,south_pins.txt htree.tcl htree_taps.txt flat_timing.txt port_budgets.txt)
+HANDOFF_LIBS := $(filter %.lib,$(HANDOFF_TOP) $(HANDOFF_CHANNEL))
+
+.PHONY: handoff handoff-pins handoff-budgets handoff-check handoff-check-bad
+
+handoff: $(HANDOFF_TOP) $(HANDOFF_CHANNEL) $(HANDOFF_REPORTS) $(HO)/read_back.txt
+	@ls -l $(HANDOFF_TOP) $(HANDOFF_CHANNEL) $(HANDOFF_REPORTS)
+
+handoff-pins: $(HO)/south_pins.txt
+handoff-budgets: $(HO)/port_budgets.txt
+handoff-check: $(HO)/read_back.txt
+
+# COPIES
+# Refreshed when the source differs, keeping its date, so that the views below follow the copies
+define handoff_copy
+$(1): $(call handoff_input,$(2)) FORCE
+	@mkdir -p $$(@D)
+	@cmp -s $(2) $$@ || cp -p $(2) $$@
+endef
+$(eval $(call handoff_copy,$(HO)/$(TOP).gds,$(TP)/$(TOP).gds))
+$(eval $(call handoff_copy,$(HO)/$(TOP).v,$(TP)/9_final.v))
+$(eval $(call handoff_copy,$(HO)/$(TOP).spef,$(TP)/9_final.spef))
+$(eval $(call handoff_copy,$(HO)/$(TOP).func.sdc,flow/constraints/$(TOP).func.sdc))
+$(eval $(call handoff_copy,$(HO)/$(TOP).shift.sdc,flow/constraints/$(TOP).shift.sdc))
+$(eval $(call handoff_copy,$(HO)/$(CHANNEL).gds,$(CH)/$(CHANNEL).gds))
+$(eval $(call handoff_copy,$(HO)/$(CHANNEL).lef,$(CH)/$(CHANNEL).lef))
+$(foreach corner,SS TT FF,$(eval $(call handoff_copy,$(HO)/$(CHANNEL)_$(corner).lib,$(CH)/$(CHANNEL)_$(corner).lib)))
+$(eval $(call handoff_copy,$(HO)/$(CHANNEL).v,$(CH)/10_final.v))
+$(eval $(call handoff_copy,$(HO)/$(CHANNEL).spef,$(CH)/10_final.spef))
+$(eval $(call handoff_copy,$(HO)/$(CHANNEL).func.sdc,$(CHANNEL_SDC)))
+$(eval $(call handoff_copy,$(HO)/htree.tcl,flow/top/htree.tcl))
+
+# TOP ABSTRACT AND TIMING MODEL
+# Read from the top's routed database. Its final stage writes the database with the netlist, so the netlist's
+# copy stands for it here.
+HANDOFF_TOP_DB := $(call handoff_input,$(TP)/9_final.odb)
+
+$(HO)/$(TOP).lef: $(HO)/$(TOP).v flow/channel/abstract.tcl $(HANDOFF_TOP_DB)
+	$(call run_stage,$(HO)/logs/$(TOP)_lef.log,env DESIGN=$(TOP) INPUT_DB=$(TP)/9_final.odb VIEW=lef OUTPUT=$@ \
+	  $(HANDOFF_OPENROAD) flow/channel/abstract.tcl)
+
+# One corner a session, the partitions taking their own view of that corner
+$(HO)/$(TOP)_%.lib: $(HO)/$(TOP).v $(HO)/$(TOP).spef $(HO)/$(CHANNEL)_%.lib $(HO)/$(TOP).func.sdc \
+  flow/handoff/timing_model.tcl flow/top/corners.tcl $(HANDOFF_TOP_DB)
+	$(call run_stage,$(HO)/logs/$(TOP)_$*.log,env DESIGN=$(TOP) INPUT_DB=$(TP)/9_final.odb BLOCK_VIEW=$(HO)/$(CHANNEL) \
+	  CORNER=$* SDC_FILE=$(HO)/$(TOP).func.sdc SPEF=$(HO)/$(TOP).spef OUTPUT=$@ $(HANDOFF_OPENROAD) flow/handoff/timing_model.tcl)
+
+# SOUTH-EDGE PINS
+$(HO)/south_pins.txt: $(HO)/$(TOP).v flow/handoff/south_pins.tcl flow/top/south_pins.txt $(HANDOFF_TOP_DB)
+	$(call run_stage,$(HO)/logs/south_pins.log,env INPUT_DB=$(TP)/9_final.odb OUTPUT=$@ \
+	  $(HANDOFF_OPENROAD) flow/handoff/south_pins.tcl)
+	@head -4 $@
+
+# H-TREE TAP REPORT
+# Written by the top's tap check; run again only where it is missing or older than the top's parasitics
+$(HO)/htree_taps.txt: $(HO)/$(TOP).spef FORCE
+	@if [ ! -f $(TP)/reports/htree_taps.txt ] || [ $(TP)/9_final.spef -nt $(TP)/reports/htree_taps.txt ]; then \
+	  $(MAKE) --no-print-directory check-htree; fi
+	@cmp -s $(TP)/reports/htree_taps.txt $@ || cp -p $(TP)/reports/htree_taps.txt $@
+
+# FLAT TIMING
+# The flat timing run, again where its report is missing or older than a netlist or parasitics file. The hand-off
+# carries the report whatever its slack, so that a miss does not stop it here.
+HANDOFF_FLAT_INPUTS := $(FLAT_CHANNEL_NETLIST) $(FLAT_TOP_NETLIST) $(call flat_channel_spef,SS) $(call flat_top_spef,SS)
+HANDOFF_BOUNDARY := $(FLAT)/func_SS/boundary.txt
+
+$(HO)/flat_timing.txt: $(HO)/$(TOP).v $(HO)/$(CHANNEL).v FORCE
+	@stale=0; \
+	for input in $(FLAT)/flat_timing.txt $(HANDOFF_BOUNDARY); do \
+	  [ -f $$input ] || stale=1; \
+	  for source in $(HANDOFF_FLAT_INPUTS); do [ -f $$input ] && [ $$source -nt $$input ] && stale=1; done; \
+	done; \
+	if [ $$stale = 1 ]; then $(MAKE) --no-print-directory flat-timing FLAT_SLACK_FAILS=0; fi
+	@test -f $(HANDOFF_BOUNDARY) || { echo "FAILED: the flat timing run wrote no $(HANDOFF_BOUNDARY)"; exit 1; }
+	@mkdir -p $(@D)
+	@cmp -s $(FLAT)/flat_timing.txt $@ || cp -p $(FLAT)/flat_timing.txt $@
+
+# PORT BUDGETS
+# Each partition copy's port groups against its budgets, from the flat run at SS in the functional mode
+$(HO)/port_budgets.txt: $(HO)/flat_timing.txt flow/handoff/port_budgets.tcl signoff/$(CHANNEL).toml
+	tclsh flow/handoff/port_budgets.tcl $(HANDOFF_BOUNDARY) signoff/$(CHANNEL).toml $@
+
+# READ-BACK
+# Every LEF and Liberty loads in OpenROAD, and the top's LEF holds the south pins in the held order
+HANDOFF_CHECK = env TOP_CELL=$(TOP) SOUTH_ORDER=flow/top/south_pins.txt $(HANDOFF_OPENROAD) flow/handoff/check_views.tcl
+
+$(HO)/read_back.txt: $(HO)/$(TOP).lef $(HO)/$(CHANNEL).lef $(HANDOFF_LIBS) flow/handoff/check_views.tcl
+	@if ! LEF_FILES="$(HO)/$(TOP).lef $(HO)/$(CHANNEL).lef" LIB_FILES="$(HANDOFF_LIBS)" $(HANDOFF_CHECK) > $@.log 2>&1; then \
+	  grep -E "^(ok|FAIL|\[ERROR)" $@.log; echo "FAILED: see $@.log"; exit 1; fi
+	grep -E "^(ok|FAIL|HAND-OFF)" $@.log > $@
+	@cat $@
+
+# The same check must fail on a top LEF with two south pins swapped, and on a truncated Liberty view
+handoff-check-bad: $(HO)/$(TOP).lef $(HO)/$(CHANNEL).lef $(HO)/$(TOP)_FF.lib
+	@mkdir -p $(HO)/bad
+	tclsh tests/cases/lef_swap_pins.tcl $(HO)/$(TOP).lef $(HO)/bad/$(TOP).lef "ch0_in_i[0]" "ch0_in_i[1]"
+	if LEF_FILES="$(HO)/bad/$(TOP).lef $(HO)/$(CHANNEL).lef" LIB_FILES="" $(HANDOFF_CHECK) > $(HO)/bad/swapped.log 2>&1; then \
+	  echo "read-back passed a LEF with two south pins swapped"; exit 1; fi
+	grep "FAIL  $(TOP) LEF south pin 0 is ch0_in_i\[1\]" $(HO)/bad/swapped.log
+	head -c $$(( $$(stat -c %s $(HO)/$(TOP)_FF.lib) / 2 )) $(HO)/$(TOP)_FF.lib > $(HO)/bad/$(TOP)_FF.lib
+	if LEF_FILES="$(HO)/$(TOP).lef $(HO)/$(CHANNEL).lef" LIB_FILES="$(HO)/bad/$(TOP)_FF.lib" $(HANDOFF_CHECK) \
+	  > $(HO)/bad/truncated.log 2>&1; then \
+	  echo "read-back passed a truncated Liberty view"; exit 1; fi
+	grep -m1 "^\[ERROR STA-" $(HO)/bad/truncated.log
