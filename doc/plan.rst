@@ -777,23 +777,25 @@ register, a clock gate or a short buffer tree inside.
 The figures are those of the partition's sign-off configuration and are
 checked again once the top's clock tree exists.
 
-Every data input (samples, page, link and scan) is timed inside the
-partition with a late edge of 150 ps, and the timing views give each of
-them that figure as its slew limit, so that the top buffers every long
-wire into a partition.
-The slowest inputs are the back row's south pins, whose wires cross the
-front row on M6 and M7 with no room for a repeater: up to 169 ps at SS
-in top-route-9, with drivers sized for the library's 320 ps.
-The 150-ps edge moves each input's setup value in the views by about
-40 ps against the port driver's 16-ps edge.
-The control inputs (``rst_n``, ``chan_enable``, ``chan_id``) keep the port
-driver's edge inside the partition, since a 60-ps edge there left the
-clock-tree stage's hold repair no setup room near their roots (it ran out
-of buffers after 2,181, against 12).
-The top drives them from copies placed beside the pins, and the views give
-them a 60-ps limit.
-Up to that limit their setup values in the views are optimistic by up to
-15 ps (``chan_enable`` into the output registers on partition-route-8's
-database), which flat timing covers.
-The scan enable and the clock keep the port driver's edge and get no
-limit.
+The partition's own timing takes every input behind the port driver
+(16 ps at SS).
+Its timing views are written at the slowest edge that the top may
+deliver, and give each input that edge as its slew limit, so that the top
+buffers every long wire into a partition and no view reads an input path
+faster than it can be.
+
+- Data inputs (samples, page, link and scan): 150 ps.
+  The back row's south pins are the slowest, since their wires cross the
+  front row on M6 and M7 with no room for a repeater: up to 169 ps at SS
+  in top-route-9, with drivers sized for the library's 320 ps.
+- Controls (``rst_n``, ``chan_enable``, ``chan_id``): 60 ps, from copies
+  placed beside the pins.
+- Clock and scan enable: no limit.
+
+The 150-ps edge moves each data input's setup value in the views by about
+40 ps against the driver's edge (partition-probe-1).
+Timing the partition itself at those edges was tried and dropped: with a
+slow edge on the controls, the clock-tree stage's hold repair found no
+setup room near their roots and ran out of buffers, and a slow driver on
+the data inputs that the sign-off rules accept (one per edge, no stronger
+than the specification's) cost the link hop 78 ps inside the partition.

@@ -52,6 +52,17 @@ foreach line [split [read $file] "\n"] {
   if {![string match set_driving_cell* $line]} { lappend sdc_text $line }
 }
 close $file
+
+# INPUT EDGES
+# The model holds one setup value an input, taken at the input's edge, so a slower edge at a pin would go
+# unseen at the top. The partition's own timing takes the port driver's edge (16 ps at SS). The views are
+# written at the slowest edge that the top may deliver, and set it as each input's limit: the data inputs'
+# wires into the back row cross the front row with no room for a repeater (up to 169 ps at SS in top-route-9),
+# while the controls come from copies beside their pins. The clock and the scan enable get no limit.
+set input_edges [dict create {in_* link_in[*] scan_in[*]} 150.0 {chan_* rst_n} 60.0]   ;# ps
+dict for {patterns edge} $input_edges {
+  lappend sdc_text "set_input_transition -max $edge \[get_ports {$patterns}\]"
+}
 set view_sdc [file rootname $output].sdc
 set file [open $view_sdc w]
 puts $file [join $sdc_text "\n"]
@@ -65,24 +76,6 @@ read_spef $::env(SPEF)
 write_timing_model -library_name $::env(DESIGN)_$view -cell_name $::env(DESIGN) $output
 
 # INPUT SLEW LIMIT
-# The model holds one setup and one hold value an input, taken at the budget's input edge, so a slower edge at
-# a pin goes unseen at the top. Each data input gets the budget's late edge as its limit and each control input
-# the budget's transition limit, which the top's repair and sign-off then hold. The clock and the scan enable
-# get none.
-set groups {}
-set limits {}
-foreach line $sdc_text {
-  if {[regexp {^set (data|control)_inputs \[get_ports \{([^\}]*)\}\]} $line -> group patterns]} {
-    dict set groups $group [string map {{[*]} *} $patterns]
-  }
-  if {[regexp {^set_input_transition -max ([0-9.]+) \$data_inputs} $line -> value]} { dict set limits data $value }
-  if {[regexp {^set_max_transition ([0-9.]+) \$control_inputs} $line -> value]} { dict set limits control $value }
-}
-foreach group {data control} {
-  if {![dict exists $groups $group] || ![dict exists $limits $group]} {
-    error "no $group inputs or no limit for them in $::env(SDC_FILE)"
-  }
-}
 set file [open $output]
 set lines [split [read $file] "\n"]
 close $file
@@ -93,23 +86,21 @@ foreach line $lines {
   lappend out $line
   if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} continue
   if {$pin ne "" && [regexp {^(\s*)direction : input;} $line -> indent]} {
-    foreach group {data control} {
-      foreach pattern [dict get $groups $group] {
+    dict for {patterns edge} $input_edges {
+      foreach pattern [string map {{[*]} *} $patterns] {
         if {[string match $pattern $pin]} {
-          lappend out "${indent}max_transition : [dict get $limits $group];"
-          dict incr limited $group
-          break
+          lappend out "${indent}max_transition : $edge;"
+          dict incr limited $edge
         }
       }
     }
   }
   set pin ""
 }
-foreach group {data control} {
-  if {![dict exists $limited $group]} { error "no $group input pin found in $output" }
+dict for {patterns edge} $input_edges {
+  if {![dict exists $limited $edge]} { error "no input pin of $patterns found in $output" }
 }
 set file [open $output w]
 puts -nonewline $file [join $out "\n"]
 close $file
-puts "Slew limits: [dict get $limits data] ps on [dict get $limited data] data inputs,\
-  [dict get $limits control] ps on [dict get $limited control] control inputs"
+puts "Slew limits on the inputs (ps, pins): $limited"

@@ -19,20 +19,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_case_analysis 0 [get_ports scan_enable]
 
 # BOUNDARY
-# Late edges at the data inputs are taken at 150 ps, which the timing views then set as each input's limit
-# for the top. The slowest are the back row's south pins, whose wires cross the front row with no room for a
-# repeater (up to 169 ps at SS in top-route-9, with drivers sized for the library's 320 ps). Early paths
-# keep the port driver's sharper edge.
-# The control inputs and the scan enable keep the port driver's edge for late paths too: with a 60-ps edge
-# on the controls, the clock-tree stage's hold repair found no setup room near their roots and ran out of
-# buffers (RSZ-0060 after 2,181, against 12 with the driver). The top drives the controls from copies beside
-# the pins, and the views give them a 60-ps limit.
-set data_inputs [get_ports {in_* link_in[*] scan_in[*]}]
-set control_inputs [get_ports {chan_* rst_n}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk scan_enable chan_* rst_n}]
-set_driving_cell -min -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
-set_input_transition -max 150 $data_inputs
-set_max_transition 60 $control_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
