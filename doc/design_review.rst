@@ -7,7 +7,8 @@ Each finding below has its failing case, its severity, the fix now in
 the specification or the reason for none, and the run that covers it.
 DR-10 to DR-12 were found later, in the specification's reset and
 datapath rules.
-Bench runs are those of the top-level testbench.
+Bench runs are those of the top-level testbench, and partition bench
+runs those of the partition's own bench at its pins.
 Every bench run named below passes.
 DR-6, DR-8 and DR-9 rest on the routed runs of both levels
 (partition-route-7 and -8, top-route-9, flat-timing-5). There the register
@@ -60,7 +61,8 @@ setup, by up to 43.2 ps, behind an unbuffered top wire into a partition.
        history on enable, and keeps the write check's page registers on
        the free-running clock (the specification, section Channel
        enable).
-     - bench run ``enable``
+     - bench run ``enable``; partition bench run ``restart``, which
+       stops the clock with samples in flight
    * - DR-4
      - One shadow threshold set served four coefficient pages, so a page
        went live with thresholds written for another, and a threshold
@@ -72,7 +74,8 @@ setup, by up to 43.2 ps, behind an unbuffered top wire into a partition.
        domain against the sequencer's state, and a page is armed only
        once the link is empty (the specification, section Page
        protection).
-     - bench runs ``protect`` and ``registers``
+     - bench runs ``protect`` and ``registers``; partition bench runs
+       ``guard`` and ``random`` for the partition's own write check
    * - DR-5
      - A register reset alone cleared the channel enables and
        ``pa_mute``, stopping every channel and unmuting a tripped PA,

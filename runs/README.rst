@@ -281,4 +281,13 @@ so every figure that passes through them is an estimate.
      - 0
      - 0 router violations, routing passes; DRC and LVS not run
      - 2,046 um2 of top cells, hold buffers 5.44%
+   * - `function-1 <function-1.rst>`_
+     - dpd_channel, dpd_top
+     - function checks only: the partition's own bench, coverage, mutants of the second draw
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 

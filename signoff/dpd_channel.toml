@@ -58,8 +58,9 @@ output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# COVERAGE
-[[coverage.exclude]]
-module = "dpd_link_hop"
-text = ["end else if (data_beat && word_has_page && page_busy) begin"]
-reason = "the partition's second write guard: the top refuses every link write to a page in use, so no sequence at the top's pins reaches it; it stays untested and is listed as such"
+# PARTITION BENCH
+# The write guard and the restart clear at the partition's own pins, where the top's bench can't reach them
+[[extra_bench]]
+top = "dpd_channel_tb"
+files = ["model/dpd_ref_pkg.sv", "tb/dpd_tb_pkg.sv", "tb/dpd_channel_tb.sv"]
+plusargs = ["+test=guard", "+test=restart", "+test=random +seed=1", "+test=random +seed=2"]

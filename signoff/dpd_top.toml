@@ -162,4 +162,4 @@ reason = "response fields, held until the acknowledge falls"
 [[coverage.exclude]]
 module = "dpd_link_hop"
 text = ["end else if (data_beat && word_has_page && page_busy) begin"]
-reason = "the partition's second write guard: the top refuses every link write to a page in use, so no sequence at the top's pins reaches it; it stays untested and is listed as such"
+reason = "the partition's second write guard: the top refuses every link write to a page in use, so no sequence at the top's pins reaches it; the partition's own bench covers it in the partition's sign-off"

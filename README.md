@@ -43,8 +43,8 @@ are on extracted wires.
 |---|---|---|---|
 | latency, pin to pin, equal on every channel | at most 26 cycles | 20 cycles | bench `workload`, `make check-latency` |
 | throughput | 1 sample a cycle a channel | 1.0 | bench `workload` |
-| RTL coverage | 90% of lines and branches | 99.5% lines, 99.4% branches, one line excluded with its reason | `signoff --only coverage` (in CI) |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (28 and 18 with `--seed 2`) | `signoff --only mutants` |
+| RTL coverage | 90% of lines and branches | 99.5% lines, 99.4% branches, one line excluded with its reason; partition 100% with its own bench, no exclusion | `signoff --only coverage` (in CI), function-1 |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (28 and 18 with `--seed 2`); partition 30 and 20 in both draws | `signoff --only mutants`, function-1 |
 | setup at SS, flat | slack 0 | -43.2 ps and -17.6 ps on two scan inputs in the functional mode (`scan_in[12]` into `u_channel6`, 475 ps of slew on a top wire); the scan outputs met (+9.0 ps), +2.2 ps inside each partition, +47.0 ps station to partition, +119.8 ps on the link hops | flat-timing-5 |
 | hold at SS and FF, flat | slack 0 | met: +11.7 ps at SS; +3.4 ps at FF inside each partition, +3.7 ps in the top, +8.5 ps station to partition | flat-timing-5 |
 | partition setup / hold, sign-off | slack 0 | +0.82 ps / +1.6 ps (whole run PASS); +0.81 ps / +3.40 ps with the corrected ECO | partition-route-7, make-signoff-1; partition-route-8 |
@@ -79,7 +79,7 @@ of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make check-*-bad` | each own check on its bad input, which must fail |
 | `signoff run signoff/dpd_top.toml` | sign-off of a level; `--only` for groups, `-D build=DIR` for another build root, `-D channel_report=FILE` for the partition's whole run that the top's decks rely on |
 
-`.ci/run` installs what is missing and calls `make -j 3 ci`, which took 13 minutes on a clean checkout alone (commit "Record top-route-6") and 17 minutes beside layout runs (commit "Revert the 100-ps slew limit ...").
+`.ci/run` installs each Debian package that it uses when its command is missing (Verilator and Icarus among them), stops with a message when one of the machine's own builds is missing (`signoff`, OpenROAD, or Yosys with `read_slang`), and calls `make -j 3 ci`, which took 13 minutes on a clean checkout alone (commit "Record top-route-6") and 17 minutes beside layout runs (commit "Revert the 100-ps slew limit ...").
 
 ## Open items
 
@@ -87,14 +87,17 @@ Misses stand in `signoff/pending` with their figures.
 Weaknesses that the checks show or that we found by reasoning:
 
 - The partition's second write guard (a write to a page that a sample is
-  still reading) is never reached from the top's pins, since the top refuses
-  such writes first. It is excluded from coverage with that reason and is untested.
-- Clearing the partition's valid pipeline when its clock restarts only shows
-  at the pins with a main reset shorter than the specified 16 cycles, so the
-  mutant that removes it survives.
-- Mutant survivors of the second draw (`--seed 2`): stage-1 zeroing of
+  still reading) and the clearing of its valid pipeline when its clock
+  restarts are never reached from the top's pins. The partition's own bench
+  (`tb/dpd_channel_tb.sv`) tests both at the partition's pins, in the
+  partition's coverage and mutants only, and the top's coverage still
+  excludes the guard's line with that reason (function-1).
+- Mutant survivors of the second draw (`--seed 2`) at the top, each judged
+  equivalent or out of the top's reach in function-1: stage-1 zeroing of
   invalid samples (zeroed again downstream), beat fields reloaded with valid
-  low, and the command capture condition of the register logic.
+  low, the command capture condition of the register logic (the request
+  fields hold still while it differs), and the partition's write guard,
+  which the partition's bench kills.
 - The partition's macro-grid vias now land on M4 three minimum widths tall
   (0.072 um; four, 0.096 um, broke M4.W.3 700 times at the top in
   top-route-2), and the H-tree takes three widths on M6 (double width broke
