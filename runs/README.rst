@@ -290,4 +290,21 @@ so every figure that passes through them is an estimate.
      - not run
      - not run
      - not run
-
+   * - `partition-probe-1 <partition-probe-1.rst>`_
+     - dpd_channel
+     - clock-tree stage only, on four boundary constraints
+     - -73.35 before repair
+     - not kept
+     - hold repair ran out of buffers (2,181) with a slow late edge on the controls; 12 buffers with the port driver
+     - not run
+     - not run
+     - not kept
+   * - `top-probe-2 <top-probe-2.rst>`_
+     - dpd_top
+     - global route, with control copies, 150-ps views and scan repeater chains; not routed
+     - -119.7 (scan inputs only)
+     - -726.7
+     - +9.9 FF at global route
+     - not kept
+     - not run
+     - not kept

@@ -103,33 +103,36 @@ Weaknesses that the checks show or that we found by reasoning:
   top-route-2), and the H-tree takes three widths on M6 (double width broke
   M6.W.3 at its jogs). The top's DRC passes on 256 of its 1,280 windows (top-route-6).
 - The partitions' timing views give one clock-to-output arc, the late one,
-  for early paths too, so the top's own timing and sign-off read hold from
-  a partition output 32 to 51 ps better than flat timing (flat-timing-2).
-  The top's hold repair therefore derates the partitions' arcs to 0.80 for
-  early paths, and gives 10 ps more hold uncertainty to the 265 flip-flops
-  behind the south inputs, whose hold the routed wires cut by about 15 ps
-  (top-route-3); neither is in the sign-off constraints. Flat timing is
-  the check of both (flat-timing-5 meets hold everywhere).
-- The top's clock tree is balanced at SS only. Since the balance target
-  became the routed partition's insertion, the top's flip-flops stand 7 ps
-  before the partitions' mean at SS but 27 ps before it at FF, where the
-  top's delay chain shrinks less than the partitions' trees; flat skew
-  is 67.0 ps at SS and 72.0 ps at FF, and hold from station to partition
-  at FF is down to 7.8 ps (flat-timing-4).
+  for early paths too, because `write_timing_model` takes late arrivals
+  only, so the top's own timing and sign-off read hold from a partition
+  output 32 to 51 ps better than flat timing (flat-timing-2). The top's
+  hold repair therefore derates the partitions' arcs to 0.80 for early
+  paths, and gives 10 ps more hold uncertainty to the 265 flip-flops
+  behind the south inputs (top-route-3); neither is in the sign-off
+  constraints. Flat timing is the check of both (the specification,
+  section Clock tree; the integration notes, section Partition timing
+  views).
+- The top's clock tree is balanced at SS only, where setup binds; at FF
+  the top's flip-flops stand about 27 ps before the partitions' mean, and
+  flat skew was 72.0 ps at FF with station-to-partition hold met by
+  8.5 ps (flat-timing-5). The specification, section Clock tree, gives the
+  reasons and margins.
 - Partition output pins of a link hop can lie on the far sides of both
   partitions of a mirrored column: `link_channel2[4]` runs 186 um from
   `u_channel2` to `u_channel4` over both partitions, where no repeater may
   stand. The 50% slew margin buffers such nets in the channel between them
   (no slew miss in top-route-6), but the pin sides were not chosen for it.
-- The partition's timing views set no slew limit on their pins, so the
-  top's repair leaves long wires into a partition unbuffered: `scan_in[12]`
-  reaches `u_channel6` over 300 um from a buffer at the west edge, with
-  475 ps of slew at the pin, and the cell behind the pin then misses setup
-  by 44.7 ps flat while the top's own timing meets the pin's arc
-  (flat-timing-4). A slew limit on the views' inputs of 100 or 300 ps cost
-  the top 71 or 22 ps of setup at global route on long nets from one
-  channel-0 flip-flop to the far partitions (top-probe-1), so the flow has
-  none yet.
+- The partitions' timing views are written at the slowest input edge that
+  the top may deliver (150 ps on data inputs, 60 ps on controls) and give
+  it as each input's slew limit, while the partition's own timing keeps
+  the port driver's 16-ps edge, as sign-off's constraint check requires a
+  driving cell on both edges (partition-probe-1). The views' setup values
+  are then about 40 ps slower than the partition's own on every data input.
+- The scan ports' nets run up to 400 um from the west edge to the
+  partitions' south pins in the functional mode's 325-ps budget. They get
+  fixed repeater chains (top-probe-2); the partition itself puts about
+  120 ps of hold buffers between its scan input pin and the chain's first
+  flip-flop, which the views count into the inputs' setup.
 - The ECO changes Vt flavours only, so it moves no cell and routes nothing
   again; it cannot size a cell or add a buffer. Until now it also skipped
   every cell with a bracket in its name (bus flip-flops among them),
@@ -153,13 +156,5 @@ Weaknesses that the checks show or that we found by reasoning:
   a clock edge, so it is weaker for an unknown gate enable than for a
   closed gate, and the top's scan shift runs in two-state Verilator with two
   random start states instead of from all-X.
-- `make signoff` ran end to end once, at the commit before this
-  session's clock and ECO fixes (make-signoff-1, 4 h 30 min on 10
-  threads); the head has not been run that way. That top's router left one
-  M2 spacing violation against a partition's west edge, and the route stage
-  goes on with violations left, leaving them to sign-off.
-- A sample already in the output stations when `rst_n` falls can leave
-  unmuted in the reset's first cycles, because the trip clears before the
-  stations flush. The specification does not order the two yet.
 The testbench, the reference model and the specification are in `tb/`,
 `model/` and `doc/`; the runs and their records are in `runs/`.
