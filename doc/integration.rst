@@ -207,9 +207,9 @@ Each corner's view of ``dpd_channel`` is written in an OpenROAD session
 with only that corner loaded, from the partition's budget constraints
 without their port drivers.
 
-- The views are written with a late edge of 150 ps on every data input and
-  60 ps on every control input, and carry those as each input's
-  ``max_transition`` (the specification, section Partition port budgets).
+- The views are written with a late edge of 150 ps on every data and
+  control input, and carry it as each input's ``max_transition`` (the
+  specification, section Partition port budgets).
   The top's repair and sign-off keep every partition pin within them.
 - ``write_timing_model`` writes one clock-to-output arc per output, from
   late arrivals only, and one setup and one hold value per input.

@@ -784,12 +784,13 @@ deliver, and give each input that edge as its slew limit, so that the top
 buffers every long wire into a partition and no view reads an input path
 faster than it can be.
 
-- Data inputs (samples, page, link and scan): 150 ps.
+- Data and control inputs: 150 ps.
   The back row's south pins are the slowest, since their wires cross the
   front row on M6 and M7 with no room for a repeater: up to 169 ps at SS
   in top-route-9, with drivers sized for the library's 320 ps.
-- Controls (``rst_n``, ``chan_enable``, ``chan_id``): 60 ps, from copies
-  placed beside the pins.
+  A 60-ps limit on the controls made the top's repair scatter buffers over
+  the partitions for the back row's ``chan_enable``, and global route then
+  read -402.6 ps (make-signoff-2).
 - Clock and scan enable: no limit.
 
 The 150-ps edge moves each data input's setup value in the views by about

@@ -56,10 +56,12 @@ close $file
 # INPUT EDGES
 # The model holds one setup value an input, taken at the input's edge, so a slower edge at a pin would go
 # unseen at the top. The partition's own timing takes the port driver's edge (16 ps at SS). The views are
-# written at the slowest edge that the top may deliver, and set it as each input's limit: the data inputs'
-# wires into the back row cross the front row with no room for a repeater (up to 169 ps at SS in top-route-9),
-# while the controls come from copies beside their pins. The clock and the scan enable get no limit.
-set input_edges [dict create {in_* link_in[*] scan_in[*]} 150.0 {chan_* rst_n} 60.0]   ;# ps
+# written at the slowest edge that the top may deliver, and set it as each input's limit: the wires into the
+# back row cross the front row with no room for a repeater (up to 169 ps at SS in top-route-9). The controls
+# take the same edge, since at 60 ps the top's repair scattered buffers over the partitions for the back
+# row's chan_enable, and global route read -402.6 ps (make-signoff-2). The clock and the scan enable get no
+# limit.
+set input_edges [dict create {in_* link_in[*] scan_in[*] chan_* rst_n} 150.0]   ;# ps
 dict for {patterns edge} $input_edges {
   lappend sdc_text "set_input_transition -max $edge \[get_ports {$patterns}\]"
 }

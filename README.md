@@ -123,7 +123,7 @@ Weaknesses that the checks show or that we found by reasoning:
   stand. The 50% slew margin buffers such nets in the channel between them
   (no slew miss in top-route-6), but the pin sides were not chosen for it.
 - The partitions' timing views are written at the slowest input edge that
-  the top may deliver (150 ps on data inputs, 60 ps on controls) and give
+  the top may deliver (150 ps on data and control inputs) and give
   it as each input's slew limit, while the partition's own timing keeps
   the port driver's 16-ps edge, as sign-off's constraint check requires a
   driving cell on both edges (partition-probe-1). The views' setup values
