@@ -1,0 +1,73 @@
+make-signoff-2: ``make signoff`` with control copies, view edges and scan wires
+===============================================================================
+
+``make signoff NUM_THREADS=10 SIGNOFF_CORES=10`` in a fresh clone at commit
+"Partition bench at the partition's own pins ..." (ea4d445), with an
+empty build folder.
+Its first top stopped at global route (below); the views' control edge
+was changed (commit 602473a, "Partition views: the controls take the same
+150-ps edge ...") and ``make signoff`` went on in the same folder.
+The partition's stages did not run again, since their inputs were
+unchanged; its views and the whole top were rebuilt.
+The top's sign-off was then run by hand with ``--record`` (the target's
+own call has none, and the top's figures had moved past the 2% of
+``runs/signoff.csv``), and the own checks beside it, with the target's
+own settings.
+
+Stage times, partition: synthesis 127 s, placement 322 s, clock tree
+573 s, global route 319 s, detailed route 2,569 s, ECO 66 s, final 65 s,
+views 30 s. Top (second attempt): floorplan and grid 89 s, placement
+275 s, clock trees 125 s, global route 393 s, detailed route 2,476 s
+(0 violations), ECO 54 s, final 62 s, GDS 15 s.
+
+The partition came out identical to partition-route-8 (same synthesis
+and final netlists, the same 14 Vt swaps).
+
+Partition sign-off, as the target ran it::
+
+   SIGNOFF PASS dpd_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     setup +0.813 ps at SS, hold +3.4 ps at FF; IR 0.644% (4.51 mV); DRC on 36 of 117 windows;
+     LVS pass; lock pass; coverage with the partition's own bench 165 of 165 lines
+
+First top, at global route, with a 60-ps limit on the views' control
+inputs::
+
+   7_global_route SS: worst setup -402.6 ps, worst hold -52.1 ps
+   7_global_route FF: worst setup -60.2 ps, worst hold -145.2 ps
+   7_global_route SS flat clk insertion: 450.8 to 873.6 ps, spread 422.8 ps
+   Total wirelength: 370640 um (top-probe-2, with 150 ps on the controls: 349184 um)
+
+The back row's ``chan_enable`` comes from the channel control in the south
+strip and crosses the front row, where no repeater may stand, so 60 ps
+could not be met there. The resizer's buffers for it landed over the
+partitions and were legalized far off, and link hops 2 to 4 read wire
+delays of 294 and 330 ps. With 150 ps on the controls the second top
+matched top-probe-2 at global route (-119.7 ps on scan inputs only).
+
+Second top, final stage (the flow's own report on extracted wires)::
+
+   9_final SS: worst setup -39.4 ps, worst hold 30.0 ps
+   9_final FF: worst setup 146.8 ps, worst hold 4.7 ps
+   9_final SS taps: 177.2 176.9 177.5 177.0 181.1 178.7 181.1 179.0 ps, spread 4.2 ps
+   9_final SS clk flip-flops: mean 453.6 ps, 421.7 to 526.9 ps
+
+Every setup miss is a functional-mode scan input into a far partition:
+``scan_in[15]`` into ``u_channel7`` -39.4 ps, ``scan_in[9]`` into
+``u_channel4`` -37.9, ``scan_in[12]`` into ``u_channel6`` -34.2, then
+``scan_in[13]``, ``[8]``, ``[14]``, ``[10]`` and ``[11]`` down to -8.1 ps.
+The 400-um repeater chains meet the 150-ps limit, but the views' scan
+inputs now count the 150-ps edge (about 40 ps) on top of the partition's
+own hold buffers behind its scan input pins (about 120 ps).
+
+Own checks so far::
+
+   floorplan    pass: partition 51.67% at floorplan, 56.26% routed; top 76.58% routed
+   H-tree       pass: tap spread 4.2 ps at SS, 3.0 ps at FF (limit 15)
+   clock tree   CLOCK TREE FAIL SS: insertion 526.9 ps (limit 590), skew 113.1 ps (limit 100)
+                CLOCK TREE PASS FF: insertion 342.9 ps (limit 590), skew 93.4 ps (limit 100)
+
+The SS skew miss is the page copy of channel 7,
+``g_channel[7].u_input_station.out_page[0]``, which the placement stage
+moved into the side channel beside the back-row partition's pins, far from
+any leaf of the top's south tree: its clock arrives at 526.9 ps, 73 ps
+after the top's mean. The other back-row copies stand there too.
