@@ -22,9 +22,10 @@ global_placement -timing_driven -routability_driven -density $place_density
 source $::env(FLOW_ROOT)/top/stitch.tcl
 
 # CONTROL COPIES
-# Each partition's reset and page copies move beside its pins, so that the wire inside the 350-ps budget is
-# short and the long one runs a whole cycle from the synchronizer. A front-row pin gets its copy in the
-# south strip below it, a back-row pin in the nearer side channel.
+# Each partition's reset and page copies move below its pins into the south strip, so that the wire inside
+# the 350-ps budget is short and the long one runs a whole cycle from the synchronizer. A back-row copy stands
+# there too: in the side channel beside its pins it was far from every leaf of the top's south tree, and its
+# clock came 73 ps after the top's mean (flat SS skew 113.1 ps, make-signoff-2).
 set halo_dbu [dbu $partition_halo]
 set row_dbu [dbu 0.27]
 set column_box {}
@@ -38,7 +39,6 @@ set array_south [tcl::mathfunc::min {*}[lmap box $column_box { lindex $box 1 }]]
 set moved 0
 for {set n 0} {$n < 8} {incr n} {
   set partition [$block findInst u_channel$n]
-  set box [$partition getBBox]
   foreach pin_name {rst_n in_page[0] in_page[1]} {
     set iterm [$partition findITerm $pin_name]
     # The flop has only QN, so an inverter may stand between it and the pin
@@ -64,24 +64,15 @@ for {set n 0} {$n < 8} {incr n} {
     }
     set pin_box [$iterm getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    if {[$box yMin] == $array_south} {
-      set x $pin_x
-      set y [expr {[$box yMin] - $halo_dbu - $row_dbu}]
-    } else {
-      set flop_width [[[$driver getInst] getMaster] getWidth]
-      set west_x [expr {[$box xMin] - $halo_dbu - $row_dbu - $flop_width}]
-      set east_x [expr {[$box xMax] + $halo_dbu + $row_dbu}]
-      set east_room [expr {[$core xMax] - $east_x - $flop_width}]
-      set x [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x || $east_room < 0 ? $west_x : $east_x}]
-      set y [$box yMin]
-    }
+    set x $pin_x
+    set y [expr {$array_south - $halo_dbu - $row_dbu}]
     foreach cell $cells {
       $cell setLocation [expr {round($x)}] [expr {round($y)}]
       incr moved
     }
   }
 }
-puts "Control copies moved beside their partition pins: $moved cells"
+puts "Control copies moved below their partition pins: $moved cells"
 
 repair_tie_fanout -separation 1.0 [join $tie_high /]
 repair_tie_fanout -separation 1.0 [join $tie_low /]
