@@ -11,33 +11,34 @@ The top level `dpd_top` holds eight copies of the hardened partition
 on its own clock, the coefficient write link, the page-swap sequencer, the
 peak monitors with PA mute, and the pipeline stations on the south edge.
 
-<img src="runs/images/top-route-9.png" width="360" alt="dpd_top after routing">
+<img src="runs/images/make-signoff-2.png" width="360" alt="dpd_top after routing, make-signoff-2">
 
 The design is **not signed off**.
-The RTL is frozen (see the specification, section RTL freeze).
-Both levels are routed to GDS with their ECO stage, and `make signoff`
-has run end to end from a clean checkout (make-signoff-1): it signed the
-partition off (SIGNOFF PASS, identical to partition-route-7) and built and
-checked the top, whose sign-off failed on one M2 spacing violation at a
-partition's edge and on two stale pending rows.
-The latest top (top-route-9, on the partition with the corrected ECO,
-partition-route-8) routes clean and passes every sign-off check that was
-run on it: setup, hold, clock slew, electrical, routing and static drop.
-Its whole sign-off run, DRC and LVS among them, has not been made; DRC
-last passed on top-route-6.
-Flat timing across both levels, now with the wires of the nets that cross
-the partition boundary counted in full, misses setup on scan inputs in the
-functional mode, where an unbuffered 300-um top wire gives 475 ps of slew
-at a partition pin (flat-timing-5); hold meets everywhere.
-Every miss stands in `signoff/pending` with its figure.
+The RTL is frozen (see the specification, section RTL freeze), with two
+later changes: a flip-flop of its own for every partition's reset and page
+pins, and the output stations cleared with the trip in reset.
+`make signoff` built both levels from a clean checkout (make-signoff-2).
+The partition signs off (SIGNOFF PASS, 29 checks).
+The top routes clean and passes every sign-off check but one: setup in the
+functional mode on the scan inputs into the far partitions, -45.9 ps at
+sign-off and -39.8 ps flat, which stands in `signoff/pending`.
+Flat timing meets every other class, and hold everywhere.
+The flat clock check misses skew at SS (113.1 ps against 100) on the back
+row's control copies; the placement that caused it is changed but not yet
+routed.
+Every miss stands in `signoff/pending` with its figure, and the figures
+that pass through the register files rest on their typical-only view, so
+they are estimates.
+The south-edge pin order has been unchanged since commit 018663d ("Add the
+flow through placement at both levels, the constraints and CI"); its
+acceptance by the front-end tile's owner is outstanding.
 
 ## Targets
 
 Figures come from the runs named in `runs/`, each built from the commit
-that its record names; top-route-6 and make-signoff-1 are the tops with a
-complete whole sign-off run, and top-route-9 the last routed top (sign-off
-checks of timing, slew, routing and drop only). Sign-off and flat figures
-are on extracted wires.
+that its record names; make-signoff-2 is the latest build of both levels,
+with a whole sign-off run of each. Sign-off and flat figures are on
+extracted wires.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -45,14 +46,14 @@ are on extracted wires.
 | throughput | 1 sample a cycle a channel | 1.0 | bench `workload` |
 | RTL coverage | 90% of lines and branches | 99.5% lines, 99.4% branches, one line excluded with its reason; partition 100% with its own bench, no exclusion | `signoff --only coverage` (in CI), function-1 |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (28 and 18 with `--seed 2`); partition 30 and 20 in both draws | `signoff --only mutants`, function-1 |
-| setup at SS, flat | slack 0 | -43.2 ps and -17.6 ps on two scan inputs in the functional mode (`scan_in[12]` into `u_channel6`, 475 ps of slew on a top wire); the scan outputs met (+9.0 ps), +2.2 ps inside each partition, +47.0 ps station to partition, +119.8 ps on the link hops | flat-timing-5 |
-| hold at SS and FF, flat | slack 0 | met: +11.7 ps at SS; +3.4 ps at FF inside each partition, +3.7 ps in the top, +8.5 ps station to partition | flat-timing-5 |
-| partition setup / hold, sign-off | slack 0 | +0.82 ps / +1.6 ps (whole run PASS); +0.81 ps / +3.40 ps with the corrected ECO | partition-route-7, make-signoff-1; partition-route-8 |
-| top setup / hold, sign-off on the partition's views | slack 0 | +1.0 ps / +3.75 ps | top-route-9 |
-| H-tree tap spread | 15 ps at SS and FF | 6.1 ps at SS, 5.5 ps at FF | top-route-8 and top-route-9, `make check-htree` |
-| insertion / skew, flat | 590 ps / 100 ps | 493.1 / 67.0 ps at SS, 322.3 / 72.0 ps at FF | flat-timing-4 and flat-timing-5, `make check-clock-tree` |
-| hold buffers | under 8% of cell area | partition 3.42%, top 5.44% | `make check-cells` on partition-route-8 and top-route-9 |
-| SLVT share | at most 35% | partition 18.31%, top 9.72% | `make check-cells` on the same |
+| setup at SS, flat | slack 0 | -39.8 ps on 8 scan inputs into the far partitions in the functional mode (`u_channel4/valid[10]` SI worst); +2.2 ps inside each partition, +4.0 ps on the link hops, +56.3 ps station to partition, +8.6 ps on the top outputs; shift mode +327.5 ps | make-signoff-2 |
+| hold at SS and FF, flat | slack 0 | met: +11.7 ps at SS; +3.4 ps at FF inside each partition, +4.7 ps in the top, +21.1 ps station to partition | make-signoff-2 |
+| partition setup / hold, sign-off | slack 0 | +0.81 ps / +3.4 ps, SIGNOFF PASS (29 checks) | make-signoff-2 |
+| top setup / hold, sign-off on the partition's views | slack 0 | -45.9 ps on the scan inputs (pending), every other path met | make-signoff-2 |
+| H-tree tap spread | 15 ps at SS and FF | 4.2 ps at SS, 3.0 ps at FF | make-signoff-2, `make check-htree` |
+| insertion / skew, flat | 590 ps / 100 ps | 526.9 / 113.1 ps at SS (skew missed, back-row control copies), 342.9 / 93.4 ps at FF | make-signoff-2, `make check-clock-tree` |
+| hold buffers | under 8% of cell area | partition 3.42%, top 5.31% | make-signoff-2, `make check-cells` |
+| SLVT share | at most 35% | partition 18.31%, top 7.57% | make-signoff-2, `make check-cells` |
 | static IR drop | 2% top, 1% partition | partition 0.644% (4.5 mV); top VDD 0.93%, VSS 0.90% | partition-route-7, top-route-9 |
 | partition power at the workload | | 14.15 mW, 5.7 mW of it in the register files | partition-route-7 |
 | partition outline, frozen | 52% utilization | 87.048 x 129.600 um, 51.67% at floorplan, 56.26% routed | partition-cts-1, partition-route-7 |
