@@ -308,3 +308,12 @@ so every figure that passes through them is an estimate.
      - not kept
      - not run
      - not kept
+   * - `make-signoff-2 <make-signoff-2.rst>`_
+     - dpd_channel, dpd_top
+     - ``make signoff`` from a clean checkout, the top once more after a view change; whole sign-off of both levels, own checks
+     - partition +0.81; top -45.9 (scan inputs, pending)
+     - top -0.256 ns over 8 endpoints
+     - +3.4 FF partition, +4.7 top
+     - 0
+     - 0 router violations; DRC and LVS pass at both levels
+     - top cells 2,562.5 um2, hold buffers 5.31%

@@ -59,15 +59,50 @@ The 400-um repeater chains meet the 150-ps limit, but the views' scan
 inputs now count the 150-ps edge (about 40 ps) on top of the partition's
 own hold buffers behind its scan input pins (about 120 ps).
 
-Own checks so far::
+Top sign-off, run by hand as the target runs it, with ``--record``::
+
+   SIGNOFF OPEN dpd_top (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
+     OPEN  slack   fail setup/func/SS: -0.045881 ns (at least 0), scan_in[15] to u_channel7/scan_in[1];
+                   8 of 5282 endpoints miss, by 0.2558 ns in all
+     hold +4.7 ps; electrical, clocks, routing (0 violations), lock and goals pass;
+     IR 1.52% (10.61 mV) against 2%; DRC pass on 256 of 1,280 windows (2,346 s); LVS pass;
+     power 120.75 mW; runs/signoff.csv renewed
+
+The routing check passes with the edge tracks blocked: the router left no
+violation, where make-signoff-1's top had one M2 spacing violation at
+``u_channel6``'s west edge.
+Every partition input stays within the views' 150-ps limit (electrical).
+
+Own checks, run with the target's own settings beside the top's sign-off::
 
    floorplan    pass: partition 51.67% at floorplan, 56.26% routed; top 76.58% routed
    H-tree       pass: tap spread 4.2 ps at SS, 3.0 ps at FF (limit 15)
    clock tree   CLOCK TREE FAIL SS: insertion 526.9 ps (limit 590), skew 113.1 ps (limit 100)
                 CLOCK TREE PASS FF: insertion 342.9 ps (limit 590), skew 93.4 ps (limit 100)
+   flat timing  FAIL: func SS worst setup -39.8 ps, 8 failing endpoints (top inputs: the scan inputs);
+                link hops +4.0 ps, station to partition +56.3 ps, inside each partition +2.2 ps,
+                top outputs +8.6 ps; hold +11.7 ps at SS, +3.4 ps at FF; shift mode +327.5 ps setup
+   cells        pass: hold buffers 3.42% / 5.31%, SLVT 18.31% / 7.57%
+   latency      pass: 20 cycles
+   scan         SCAN SHIFT PASS: 2 chains per partition, 18 chains at the die
+   four-state   FOUR STATE PASS: dpd_channel (disabled, enabled), dpd_top (disabled, enabled, resets)
 
 The SS skew miss is the page copy of channel 7,
 ``g_channel[7].u_input_station.out_page[0]``, which the placement stage
 moved into the side channel beside the back-row partition's pins, far from
 any leaf of the top's south tree: its clock arrives at 526.9 ps, 73 ps
 after the top's mean. The other back-row copies stand there too.
+Placement now keeps every copy in the south strip below its pins (commit
+"Top placement: every partition's control copies stand in the south
+strip ..."), checked on a scratch top's placement, not yet routed.
+
+The scan inputs miss flat as they do at sign-off, so the views' 150-ps
+edge is not the whole cause: the repeater chains add about 290 ps of
+cells and wire, where top-route-9's unbuffered wire took less time but
+gave a 475-ps edge at the pin. The next attempt is the partition's own
+side: it puts about 120 ps of hold buffers between each scan input pin
+and the chain's first flip-flop, which a minimum input delay on the scan
+inputs matching the top's chains would leave out.
+
+Stage times of the checks: flat timing 1,869 s at func SS (with the port
+budget report's boundary times), DRC of the top's sign-off 2,346 s.

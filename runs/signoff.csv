@@ -19,16 +19,16 @@ dpd_top,bench_latency_cycles,20
 dpd_top,bench_samples_per_cycle,1
 dpd_top,bench_window_end_ns,21215.5
 dpd_top,bench_window_start_ns,13356.4
-dpd_top,cell_area_um2,2059.18
+dpd_top,cell_area_um2,2562.48
 dpd_top,core_area_um2,121555
 dpd_top,die_area_um2,122939
 dpd_top,excepted_endpoints,368
 dpd_top,exceptions,15
-dpd_top,hold_slack_ns,0.000196
+dpd_top,hold_slack_ns,0.004748
 dpd_top,max_delays_ns,9.8138
 dpd_top,period_ns,0.8138
-dpd_top,power_mw,120.376
-dpd_top,setup_slack_ns,0.014485
-dpd_top,synth_cells,11450
-dpd_top,timed_endpoints,11094
-dpd_top,wire_length_um,255132
+dpd_top,power_mw,120.75
+dpd_top,setup_slack_ns,-0.045881
+dpd_top,synth_cells,11580
+dpd_top,timed_endpoints,11214
+dpd_top,wire_length_um,315932

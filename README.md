@@ -54,14 +54,14 @@ extracted wires.
 | insertion / skew, flat | 590 ps / 100 ps | 526.9 / 113.1 ps at SS (skew missed, back-row control copies), 342.9 / 93.4 ps at FF | make-signoff-2, `make check-clock-tree` |
 | hold buffers | under 8% of cell area | partition 3.42%, top 5.31% | make-signoff-2, `make check-cells` |
 | SLVT share | at most 35% | partition 18.31%, top 7.57% | make-signoff-2, `make check-cells` |
-| static IR drop | 2% top, 1% partition | partition 0.644% (4.5 mV); top VDD 0.93%, VSS 0.90% | partition-route-7, top-route-9 |
-| partition power at the workload | | 14.15 mW, 5.7 mW of it in the register files | partition-route-7 |
+| static IR drop | 2% top, 1% partition | partition 0.644% (4.5 mV); top 1.52% (10.6 mV) | make-signoff-2 |
+| power at the workload | | partition 14.15 mW, 5.7 mW of it in the register files; top 120.75 mW | make-signoff-2 |
 | partition outline, frozen | 52% utilization | 87.048 x 129.600 um, 51.67% at floorplan, 56.26% routed | partition-cts-1, partition-route-7 |
 | die outline, frozen | 1.25:1 | 391.176 x 314.280 um (1.245:1) | top-cts-1 |
 | channels between partitions | at most 12 um | 11.88 um between columns; rows abut | floorplan check on both routed levels |
 | scan chains | 18 at the die, every flop on a chain | 2,691 and 2,690 flops in each partition, 2,060 and 104 in the top, all shifting | `make check-scan` on the routed netlists |
 | control outputs after reset | never unknown | none unknown, every channel disabled and enabled | `make check-four-state` |
-| routing, DRC, LVS | clean | partition clean (0 router violations, DRC and LVS pass); top: 0 router violations and routing passes (top-route-9), DRC and LVS pass on 256 of 1,280 windows (top-route-6; make-signoff-1 also, with one M2 spacing violation in routing) | partition-route-7, top-route-6, make-signoff-1, top-route-9 |
+| routing, DRC, LVS | clean | both levels: 0 router violations, routing, DRC and LVS pass (top DRC on 256 of 1,280 windows, partition on 36 of 117) | make-signoff-2 |
 
 ## Build and test
 
