@@ -131,9 +131,17 @@ Weaknesses that the checks show or that we found by reasoning:
   are then about 40 ps slower than the partition's own on every data input.
 - The scan ports' nets run up to 400 um from the west edge to the
   partitions' south pins in the functional mode's 325-ps budget. They get
-  fixed repeater chains (top-probe-2); the partition itself puts about
-  120 ps of hold buffers between its scan input pin and the chain's first
-  flip-flop, which the views count into the inputs' setup.
+  fixed repeater chains (top-probe-2), and still miss setup by 45.9 ps at
+  sign-off and 39.8 ps flat on 8 inputs (make-signoff-2). The partition
+  itself puts about 120 ps of hold buffers between its scan input pin and
+  the chain's first flip-flop, which the views count into the inputs'
+  setup; a minimum input delay on the partition's scan inputs that matches
+  the top's chains is the next attempt.
+- The back row's reset and page copies stood in the side channels, far
+  from the top's south tree, and the latest came 73 ps after the top's
+  mean, so flat skew at SS is 113.1 ps against 100 (make-signoff-2).
+  Placement now keeps every copy in the south strip below its pins; that
+  placement is checked but not yet routed.
 - The ECO changes Vt flavours only, so it moves no cell and routes nothing
   again; it cannot size a cell or add a buffer. Until now it also skipped
   every cell with a bracket in its name (bus flip-flops among them),
