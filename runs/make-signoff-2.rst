@@ -106,3 +106,11 @@ inputs matching the top's chains would leave out.
 
 Stage times of the checks: flat timing 1,869 s at func SS (with the port
 budget report's boundary times), DRC of the top's sign-off 2,346 s.
+
+Release bars: ``signoff run signoff/dpd_channel.toml --release`` on the
+same partition build::
+
+   SIGNOFF PASS dpd_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's release run was not made: ``--release`` allows nothing open,
+and the top's slack row is open.
