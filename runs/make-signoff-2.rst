@@ -114,3 +114,34 @@ same partition build::
 
 The top's release run was not made: ``--release`` allows nothing open,
 and the top's slack row is open.
+
+Hand-off (``make handoff`` on the same build, after the own checks;
+it ran flat timing again, since the failed flat run had left no report)::
+
+   ok    dpd_top LEF: 530 south pins in the held order
+   ok    build/handoff/dpd_top_SS.lib: dpd_top with every LEF signal pin, 989 timing arc sets
+   ok    build/handoff/dpd_channel_FF.lib: dpd_channel with every LEF signal pin, 338 timing arc sets
+   HAND-OFF VIEWS READ BACK
+
+H-tree taps (ps)::
+
+   SS  177.2 176.9 177.5 177.0 181.1 178.7 181.1 179.0   spread 4.2 (limit 15)
+   FF  120.4 120.1 120.7 120.3 123.1 121.1 123.1 121.4   spread 3.0
+
+Port budget report, excerpt (func, SS, from each copy's mean clock
+arrival; 26 of 48 copy and group rows use more than the partition's
+budget, while the partitions use less than their share)::
+
+   copy         mean_ps  group            pins timed budget_ps  used_ps  left_ps  worst pin
+   u_channel0     441.7  sample inputs      35    35     350.0    160.0    190.0  in_page[0]
+   u_channel0     441.7  sample outputs     33    33     350.0    183.8    166.2  out_valid
+   u_channel0     441.7  control             7     3     350.0    318.7     31.3  write_dropped
+   u_channel0     441.7  scan                4     4     350.0    480.4   -130.4  scan_in[1]  OVER
+   u_channel0     441.7  link in            72    70     500.0    355.4    144.6  link_in[71]
+   u_channel0     441.7  link out           72    72     500.0    554.0    -54.0  link_out[40]  OVER
+   u_channel1     441.3  sample inputs      35    35     350.0    386.3    -36.3  in_q[8]  OVER
+   u_channel1     441.3  sample outputs     33    33     350.0    281.8     68.2  out_i[6]
+   u_channel1     441.3  control             7     3     350.0    466.2   -116.2  write_dropped  OVER
+   u_channel1     441.3  scan                4     4     350.0    467.2   -117.2  scan_in[1]  OVER
+   u_channel1     441.3  link in            72    72     500.0    508.1     -8.1  link_in[36]  OVER
+   u_channel1     441.3  link out           72    72     500.0    233.9    266.1  link_out[11]
