@@ -768,12 +768,37 @@ clock skew between the two ends.
      - 500 ps
      - 500 ps
      - 290 ps each side
+   * - ``scan_in``
+     - top scan port, through its repeater chain
+     - 350 ps, at least 100 ps
+     -
+     - 440 ps after uncertainty
+   * - ``scan_out``
+     - top scan port, through its repeater chain
+     -
+     - 350 ps
+     - 440 ps after uncertainty
 
 A link hop crosses a channel and, between columns 1 and 2, two partition
 widths, and its two ends hang on different H-tree branches, so it gets the
 longer outside share.
 The partition needs little of its share: each of these ports meets a
 register, a clock gate or a short buffer tree inside.
+
+Every input may change from the mean clock arrival on (a minimum input
+delay of 0), except the scan inputs.
+With a minimum of 0 the partition put about 120 ps (at SS) of hold
+buffers behind each scan input, and the chains into the far partitions,
+which start from the top's 325-ps port budget on the west edge, missed
+setup by 45.9 ps at sign-off (make-signoff-2).
+At FF those chains delivered their scan inputs 115 to 150 ps after the
+partition's hold requirement, and the shortest chain, into
+``u_channel1``, 33 ps after it (the same build).
+So the partition takes its scan inputs at least 100 ps after the mean
+clock arrival, in both modes, and carries no hold delay of its own there;
+the top's hold repair pads the chains into the near partitions, whose
+setup has 50 to 150 ps to spare, on the last net of each chain, and
+sign-off at the top and flat timing check the hold of every copy.
 The figures are those of the partition's sign-off configuration and are
 checked again once the top's clock tree exists.
 

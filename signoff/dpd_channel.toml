@@ -33,6 +33,18 @@ reason = "the scan chains are stitched by location after placement, so the RTL l
 # PORT BUDGETS
 # Counted from the mean clock arrival at the partition's registers. A write-link hop keeps 290 ps inside each
 # partition and 210 ps for the top's wires and the skew between H-tree branches.
+# The scan inputs come from the top's repeater chains at least 100 ps after the mean clock arrival, so that the
+# partition carries no hold delay behind them (specification, section Partition port budgets); every other
+# input may change from the mean arrival on. The later entries can only tighten the first, so it carries the
+# scan inputs' minimum and the others take theirs back to 0.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.100, 0.350]
+output_ns = [0.0, 0.350]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[timing.port]]
 name = "link_*"
 modes = ["func"]
@@ -41,9 +53,33 @@ output_ns = [0.0, 0.500]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# Sample buses, valids, pages, controls and scan, to and from the top's station registers
+# Sample buses, valids, pages and controls, to and from the top's station registers
 [[timing.port]]
-name = "*"
+name = "in_*"
+modes = ["func"]
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.350]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.350]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "chan_*"
+modes = ["func"]
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.350]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_enable"
 modes = ["func"]
 input_ns = [0.0, 0.350]
 output_ns = [0.0, 0.350]
@@ -52,6 +88,46 @@ load_ff = 10
 
 [[timing.port]]
 name = "*"
+modes = ["shift"]
+input_ns = [0.100, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "chan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "link_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_enable"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]

@@ -20,7 +20,7 @@ proc group_of {port} {
 }
 
 # BUDGETS
-# The functional-mode entries of the partition's sign-off file, the first whose name matches a port
+# The functional-mode entries of the partition's sign-off file
 set file [open $toml_file]
 set text [read $file]
 close $file
@@ -39,13 +39,19 @@ foreach block $sections {
 }
 if {![llength $entries]} { error "$toml_file has no functional-mode port budget" }
 
+# Every entry that matches binds, as in sign-off, where a later entry can only tighten the first: the budget
+# is the largest delay that any of them gives the outside.
 proc budget_of {port direction} {
   regsub {\[\d+\]$} $port {} bus
+  set budget ""
   foreach entry $::entries {
     lassign $entry pattern input output
-    if {[string match $pattern $bus]} { return [expr {$direction eq "input" ? $input : $output}] }
+    if {![string match $pattern $bus]} continue
+    set value [expr {$direction eq "input" ? $input : $output}]
+    if {$budget eq "" || $value > $budget} { set budget $value }
   }
-  error "no budget in $::toml_file for $port"
+  if {$budget eq ""} { error "no budget in $::toml_file for $port" }
+  return $budget
 }
 
 # BOUNDARY TIMES

@@ -307,6 +307,25 @@ free_scan_enable
 set_propagated_clock [all_clocks]
 estimate_clock_parasitics
 repair_timing -setup -repair_tns 100
+# SCAN INPUT HOLD
+# The partition's port budget takes its scan inputs at least 100 ps after the mean clock arrival, so that the
+# partition carries no hold delay of its own there (about 120 ps at SS on the far partitions' setup in
+# make-signoff-2). The chains into the partitions nearest the west edge are shorter than that at FF, so the
+# last net of each scan-in chain, from its last repeater to the partition pin, is released for hold repair;
+# the repeaters and the rest of the chain stay held.
+set released 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![string match {scan_in*} [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { error "[$inst getName]/[[$iterm getMTerm] getName] is not connected" }
+    $net setDoNotTouch 0
+    incr released
+  }
+}
+if {$released != 16} { error "released $released scan-in nets, expected 16" }
+puts "Scan input hold: $released partition-end nets released for hold repair"
 # Hold repair stops at the buffer limit (RSZ-0060) and leaves the rest to the report
 hold_repair_constraints
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit} message]} {
