@@ -8,6 +8,9 @@ SIGNOFF_CHECKS += handoff
 
 .PHONY: signoff signoff-channel signoff-top signoff-checks
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
+SIGNOFF_ARGS ?=
+
 # The own checks read the routed databases and final netlists
 SIGNOFF_FINAL := SCAN_CHANNEL_DB=$(CH)/10_final.odb SCAN_TOP_DB=$(TP)/9_final.odb FLAT_SLACK_FAILS=1
 
@@ -20,10 +23,10 @@ signoff: $(CH)/$(CHANNEL).gds $(TP)/$(TOP).gds channel-abstract
 	echo "make signoff: every level and check passed"
 
 signoff-channel: $(CH)/$(CHANNEL).gds
-	signoff run signoff/$(CHANNEL).toml -D build=$(BUILD_ROOT) -j $(SIGNOFF_CORES)
+	signoff run signoff/$(CHANNEL).toml -D build=$(BUILD_ROOT) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 signoff-top: $(TP)/$(TOP).gds
-	signoff run signoff/$(TOP).toml -D build=$(BUILD_ROOT) -D channel=$(CH) -j $(SIGNOFF_CORES)
+	signoff run signoff/$(TOP).toml -D build=$(BUILD_ROOT) -D channel=$(CH) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 # Floorplan, utilization, channels and chains on the routed databases
 .PHONY: check-floorplan-final
