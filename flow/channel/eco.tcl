@@ -10,10 +10,6 @@ file mkdir $report_dir
 
 read_db $::env(INPUT_DB)
 read_libraries {SS FF}
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-free_scan_enable
-set_propagated_clock [all_clocks]
 set_thread_count $::env(NUM_THREADS)
 
 # EXTRACTED TIMING
@@ -22,6 +18,14 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $spef
 foreach corner {SS FF} { read_spef -corner $corner $spef }
+# The constraints after the wires, as sign-off reads them: the port delays count from the register nearest
+# the mean clock arrival, which the timer finds on the wires it has. Read before the wires, the reference was
+# a register 17.5 ps before the mean, and every input path read that much better than at sign-off
+# (make-signoff-3's first partition: chan_enable to out_i[13] +14.7 ps here, -2.7 ps at sign-off).
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+free_scan_enable
+set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min

@@ -30,10 +30,11 @@ write_spef $output.spef
 
 # TIMING ON THE EXTRACTED WIRES
 read_libraries {SS FF}
+foreach corner {SS FF} { read_spef -corner $corner $output.spef }
+# After the wires, as in the ECO and at sign-off, so that the port delays count from the true mean arrival
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-foreach corner {SS FF} { read_spef -corner $corner $output.spef }
 foreach corner {SS FF} {
   foreach delay {max min} {
     set paths [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack -group_path_count 1]
