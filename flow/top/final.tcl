@@ -35,12 +35,13 @@ write_verilog $output.v
 
 # TIMING ON EXTRACTED PARASITICS
 read_top_libraries {SS FF}
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $output.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $output.spef
 }
+# After the wires, as in the ECO and at sign-off
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 report_stage 9_final

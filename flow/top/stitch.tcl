@@ -42,8 +42,12 @@ proc stitch_chain {chain clock} {
     lassign [centre $inst] x y
   }
 
+  # Names as the database holds them: brackets escaped and the mapped cell's suffix on (stage1\[6\]$_DFF_P_).
+  # The name is matched up to a word's end; a bracket or the name's end right after stage1 matched no first
+  # stage at all, and make-signoff-3 ended chain 17 on u_reg_port.u_mute_sync.stage1[6], which sign-off's
+  # crossings check failed.
   for {set index [expr {[llength $ordered] - 1}]} {$index >= 0} {incr index -1} {
-    if {![regexp {\.stage1(\[|$)} [[lindex $ordered $index] getName]]} break
+    if {![regexp {\.stage1\M} [[lindex $ordered $index] getName]]} break
   }
   if {$index < 0} { error "scan chain $chain holds only synchronizer first stages" }
   if {$index != [llength $ordered] - 1} {
