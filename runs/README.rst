@@ -317,3 +317,21 @@ so every figure that passes through them is an estimate.
      - 0
      - 0 router violations; DRC and LVS pass at both levels
      - top cells 2,562.5 um2, hold buffers 5.31%
+   * - `make-signoff-3 <make-signoff-3.rst>`_
+     - dpd_channel, dpd_top
+     - ``make signoff`` from a clean checkout, stopped twice and continued in the same folder; release run of the partition, whole sign-off of the top by hand, own checks
+     - partition -2.7 (flow's port reference, fixed in partition-probe-2); top +2.3
+     - partition -0.0027 ns on 1 endpoint
+     - +3.1 FF partition, +6.6 top
+     - 0
+     - 0 router violations; DRC and LVS pass at both levels; top crossings fail (chain end)
+     - top cells 2,595.9 um2, hold buffers 5.00%
+   * - `partition-probe-2 <partition-probe-2.rst>`_
+     - dpd_channel
+     - ECO, final and views again on make-signoff-3's routed partition, constraints read after the wires; whole sign-off
+     - +10.72 at sign-off
+     - 0
+     - +3.13 FF at sign-off
+     - 0
+     - LVS and DRC pass on the GDS written again
+     - 5,334.9 um2 of cells

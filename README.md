@@ -11,24 +11,36 @@ The top level `dpd_top` holds eight copies of the hardened partition
 on its own clock, the coefficient write link, the page-swap sequencer, the
 peak monitors with PA mute, and the pipeline stations on the south edge.
 
-<img src="runs/images/make-signoff-2.png" width="360" alt="dpd_top after routing, make-signoff-2">
+<img src="runs/images/make-signoff-3.png" width="360" alt="dpd_top after routing, make-signoff-3">
 
-The design is **not signed off**.
+The design is **not signed off**: no single `make signoff` has yet passed
+both levels.
 The RTL is frozen (see the specification, section RTL freeze), with two
 later changes: a flip-flop of its own for every partition's reset and page
 pins, and the output stations cleared with the trip in reset.
-`make signoff` built both levels from a clean checkout (make-signoff-2).
-The partition signs off (SIGNOFF PASS, 29 checks).
-The top routes clean and passes every sign-off check but one: setup in the
-functional mode on the scan inputs into the far partitions, -45.9 ps at
-sign-off and -39.8 ps flat, which stands in `signoff/pending`.
-Flat timing meets every other class, and hold everywhere.
-The flat clock check misses skew at SS (113.1 ps against 100) on the back
-row's control copies; the placement that caused it is changed but not yet
-routed.
-Every miss stands in `signoff/pending` with its figure, and the figures
-that pass through the register files rest on their typical-only view, so
-they are estimates.
+
+make-signoff-3 (`make signoff` in a clean clone at cae7213, stopped twice and
+continued in the same build folder) built both levels.
+On that build every own check passes: flat timing meets setup and hold at
+SS and FF in both modes (worst setup +1.0 ps), flat skew is 65.0 ps at SS,
+and scan shift, latency, four-state, cells, floorplan and H-tree pass.
+The top's sign-off meets setup (+2.3 ps) and hold (+6.6 ps), the scan
+inputs into the far partitions included, and its routing, DRC and LVS pass.
+Two checks failed on that build, and each is fixed at the head and checked
+on a scratch build of its level, not yet in one `make signoff`:
+
+- the partition's setup at sign-off, -2.7 ps on `chan_enable`: the flow
+  read its constraints before the extracted wires, so its input paths
+  counted from a register 17.5 ps before the mean clock arrival.
+  With the constraints read after the wires the partition signs off its
+  timing at +10.7 ps setup and +3.1 ps hold (partition-probe-2).
+- the top's crossings check: scan chain 17 ended on the PA-mute
+  synchronizer's first stage, since the stitcher's name pattern missed the
+  database's escaped names (top-probe-3).
+
+`signoff/pending` lists what the head is expected to miss (see Open items).
+The figures that pass through the register files rest on their
+typical-only view, so they are estimates.
 The south-edge pin order has been unchanged since commit 018663d ("Add the
 flow through placement at both levels, the constraints and CI"); its
 acceptance by the front-end tile's owner is outstanding.
@@ -36,9 +48,9 @@ acceptance by the front-end tile's owner is outstanding.
 ## Targets
 
 Figures come from the runs named in `runs/`, each built from the commit
-that its record names; make-signoff-2 is the latest build of both levels,
-with a whole sign-off run of each. Sign-off and flat figures are on
-extracted wires.
+that its record names; make-signoff-3 is the latest build of both levels,
+with a whole sign-off run of the top and a release run of the partition.
+Sign-off and flat figures are on extracted wires.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -46,22 +58,22 @@ extracted wires.
 | throughput | 1 sample a cycle a channel | 1.0 | bench `workload` |
 | RTL coverage | 90% of lines and branches | 99.5% lines, 99.4% branches, one line excluded with its reason; partition 100% with its own bench, no exclusion | `signoff --only coverage` (in CI), function-1 |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (28 and 18 with `--seed 2`); partition 30 and 20 in both draws | `signoff --only mutants`, function-1 |
-| setup at SS, flat | slack 0 | -39.8 ps on 8 scan inputs into the far partitions in the functional mode (`u_channel4/valid[10]` SI worst); +2.2 ps inside each partition, +4.0 ps on the link hops, +56.3 ps station to partition, +8.6 ps on the top outputs; shift mode +327.5 ps | make-signoff-2 |
-| hold at SS and FF, flat | slack 0 | met: +11.7 ps at SS; +3.4 ps at FF inside each partition, +4.7 ps in the top, +21.1 ps station to partition | make-signoff-2 |
-| partition setup / hold, sign-off | slack 0 | +0.81 ps / +3.4 ps, SIGNOFF PASS (29 checks) | make-signoff-2 |
-| top setup / hold, sign-off on the partition's views | slack 0 | -45.9 ps on the scan inputs (pending), every other path met | make-signoff-2 |
-| H-tree tap spread | 15 ps at SS and FF | 4.2 ps at SS, 3.0 ps at FF | make-signoff-2, `make check-htree` |
-| insertion / skew, flat | 590 ps / 100 ps | 526.9 / 113.1 ps at SS (skew missed, back-row control copies), 342.9 / 93.4 ps at FF | make-signoff-2, `make check-clock-tree` |
-| hold buffers | under 8% of cell area | partition 3.42%, top 5.31% | make-signoff-2, `make check-cells` |
-| SLVT share | at most 35% | partition 18.31%, top 7.57% | make-signoff-2, `make check-cells` |
-| static IR drop | 2% top, 1% partition | partition 0.644% (4.5 mV); top 1.52% (10.6 mV) | make-signoff-2 |
-| power at the workload | | partition 14.15 mW, 5.7 mW of it in the register files; top 120.75 mW | make-signoff-2 |
+| setup at SS, flat | slack 0 | met: +1.0 ps on the top outputs (`scan_out[8]`), +3.0 ps on the link hops (4 to 5), +10.7 ps inside each partition, +10.8 ps on the top inputs (the scan inputs among them), +34.9 ps station to partition, +71.9 ps partition to station; shift mode +340.1 ps | make-signoff-3 |
+| hold at SS and FF, flat | slack 0 | met: +10.7 ps at SS; at FF +3.1 ps inside each partition, +6.6 ps in the top, +19.3 ps station to partition | make-signoff-3 |
+| partition setup / hold, sign-off | slack 0 | -2.7 ps / +3.1 ps (make-signoff-3, the ECO read its inputs 17.5 ps early); +10.7 ps / +3.1 ps with the fix, every check passing (partition-probe-2) | make-signoff-3, partition-probe-2 |
+| top setup / hold, sign-off on the partition's views | slack 0 | +2.3 ps / +6.6 ps, the scan inputs included | make-signoff-3 |
+| H-tree tap spread | 15 ps at SS and FF | 4.6 ps at SS, 4.7 ps at FF | make-signoff-3, `make check-htree` |
+| insertion / skew, flat | 590 ps / 100 ps | 480.6 / 65.0 ps at SS, 311.6 / 57.7 ps at FF | make-signoff-3, `make check-clock-tree` |
+| hold buffers | under 8% of cell area | partition 3.42%, top 5.00% | make-signoff-3, `make check-cells` |
+| SLVT share | at most 35% | partition 18.37%, top 7.46% | make-signoff-3, `make check-cells` |
+| static IR drop | 2% top, 1% partition | partition 0.644% (4.5 mV, make-signoff-3); top 1.52% (10.6 mV, make-signoff-2: make-signoff-3's top run left the partitions' currents out, since no passing partition run judged its GDS) | make-signoff-3, make-signoff-2 |
+| power at the workload | | partition 14.15 mW, 5.7 mW of it in the register files (make-signoff-3); top 120.75 mW (make-signoff-2) | make-signoff-3, make-signoff-2 |
 | partition outline, frozen | 52% utilization | 87.048 x 129.600 um, 51.67% at floorplan, 56.26% routed | partition-cts-1, partition-route-7 |
 | die outline, frozen | 1.25:1 | 391.176 x 314.280 um (1.245:1) | top-cts-1 |
 | channels between partitions | at most 12 um | 11.88 um between columns; rows abut | floorplan check on both routed levels |
-| scan chains | 18 at the die, every flop on a chain | 2,691 and 2,690 flops in each partition, 2,060 and 104 in the top, all shifting | `make check-scan` on the routed netlists |
+| scan chains | 18 at the die, every flop on a chain | 2,691 and 2,690 flops in each partition, 2,090 and 104 in the top, all shifting | make-signoff-3, `make check-scan` on the routed netlists |
 | control outputs after reset | never unknown | none unknown, every channel disabled and enabled | `make check-four-state` |
-| routing, DRC, LVS | clean | both levels: 0 router violations, routing, DRC and LVS pass (top DRC on 256 of 1,280 windows, partition on 36 of 117) | make-signoff-2 |
+| routing, DRC, LVS | clean | both levels: 0 router violations, routing, DRC and LVS pass (top DRC on 256 of 1,280 windows, partition on 36 of 117) | make-signoff-3, partition-probe-2 |
 
 ## Build and test
 
@@ -130,18 +142,27 @@ Weaknesses that the checks show or that we found by reasoning:
   driving cell on both edges (partition-probe-1). The views' setup values
   are then about 40 ps slower than the partition's own on every data input.
 - The scan ports' nets run up to 400 um from the west edge to the
-  partitions' south pins in the functional mode's 325-ps budget. They get
-  fixed repeater chains (top-probe-2), and still miss setup by 45.9 ps at
-  sign-off and 39.8 ps flat on 8 inputs (make-signoff-2). The partition
-  itself puts about 120 ps of hold buffers between its scan input pin and
-  the chain's first flip-flop, which the views count into the inputs'
-  setup; a minimum input delay on the partition's scan inputs that matches
-  the top's chains is the next attempt.
-- The back row's reset and page copies stood in the side channels, far
-  from the top's south tree, and the latest came 73 ps after the top's
-  mean, so flat skew at SS is 113.1 ps against 100 (make-signoff-2).
-  Placement now keeps every copy in the south strip below its pins; that
-  placement is checked but not yet routed.
+  partitions' south pins in the functional mode's 325-ps budget, on fixed
+  repeater chains (top-probe-2). They met setup once the partition took its
+  scan inputs at least 100 ps after the mean clock arrival and dropped its
+  own hold buffers behind them (make-signoff-3: top sign-off +2.3 ps, flat
+  +10.8 ps on the top inputs). The near partitions' chains now rely on the
+  top's hold repair on each chain's last net; the port budget report judges
+  the maximum delays only, so that minimum is checked by the top's sign-off
+  and flat timing, not by a budget line.
+- Flat setup is thin on the scan outputs (+1.0 ps on `scan_out[8]`) and on
+  the link hop from 4 to 5 (+3.0 ps) in make-signoff-3.
+- The flow's ECO and final report read the constraints before the
+  extracted wires until commit d1ffbd4, so their port delays counted from
+  a register that was not at the mean clock arrival (17.5 ps early in the
+  partition), and the partition missed setup at sign-off by 2.7 ps in
+  make-signoff-3 while the flow read +4.0 ps. Both levels now read the wires
+  first. The placement, clock tree and routing stages still time their
+  ports against the register chosen on estimated wires.
+- The stage hashes include the thread count, since placement and routing
+  depend on it: make's own checks must run with the build's `NUM_THREADS`,
+  or make builds the top again from placement (seen once in
+  make-signoff-3, and stopped before any database was written).
 - The ECO changes Vt flavours only, so it moves no cell and routes nothing
   again; it cannot size a cell or add a buffer. Until now it also skipped
   every cell with a bracket in its name (bus flip-flops among them),
