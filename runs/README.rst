@@ -335,3 +335,12 @@ so every figure that passes through them is an estimate.
      - 0
      - LVS and DRC pass on the GDS written again
      - 5,334.9 um2 of cells
+   * - `top-probe-3 <top-probe-3.rst>`_
+     - dpd_top
+     - RTL to GDS at the head on partition-probe-2's views; sign-off of slack, crossings, clocks, electrical and routing only
+     - -31.7 (link hop 2 to 4), -1.9 (scan_out[15])
+     - -0.0336 ns over 2 endpoints
+     - +5.5 FF in the flow
+     - 0
+     - 0 router violations; crossings pass; link input slew over the views' limit on 4 pins
+     - top cells 2,605.3 um2, hold buffers 4.78%

@@ -36,9 +36,16 @@ on a scratch build of its level, not yet in one `make signoff`:
   timing at +10.7 ps setup and +3.1 ps hold (partition-probe-2).
 - the top's crossings check: scan chain 17 ended on the PA-mute
   synchronizer's first stage, since the stitcher's name pattern missed the
-  database's escaped names (top-probe-3).
+  database's escaped names (top-probe-3: crossings passes).
 
-`signoff/pending` lists what the head is expected to miss (see Open items).
+The top built again at the head on the new partition views (top-probe-3)
+routes clean and passes crossings and clocks, but misses setup by 31.7 ps
+on the write-link hop from `u_channel2` to `u_channel4` and by 1.9 ps on
+`scan_out[15]`, and four link inputs of the partitions exceed the views'
+150-ps slew limit (268.6 ps worst): the link wires that cross partitions ran
+on M5 in that build, and the flow does not yet hold them to M6 and M7.
+make-signoff-3's top met the same paths, so those nets are left to the
+draw of each route; they stand in `signoff/pending` with their figures.
 The figures that pass through the register files rest on their
 typical-only view, so they are estimates.
 The south-edge pin order has been unchanged since commit 018663d ("Add the
@@ -133,8 +140,12 @@ Weaknesses that the checks show or that we found by reasoning:
 - Partition output pins of a link hop can lie on the far sides of both
   partitions of a mirrored column: `link_channel2[4]` runs 186 um from
   `u_channel2` to `u_channel4` over both partitions, where no repeater may
-  stand. The 50% slew margin buffers such nets in the channel between them
-  (no slew miss in top-route-6), but the pin sides were not chosen for it.
+  stand, and the pin sides were not chosen for it. The 50% slew margin
+  buffers such nets in the channels, which held in make-signoff-3, but in
+  top-probe-3 the router took 104 um of M5 on the hop from 2 to 4 (setup
+  -31.7 ps) and four link inputs came in at up to 268.6 ps of slew. Nothing
+  in the flow holds these nets to M6 and M7 yet; a layer range or a
+  non-default rule on them, judged at global route, is the next attempt.
 - The partitions' timing views are written at the slowest input edge that
   the top may deliver (150 ps on data and control inputs) and give
   it as each input's slew limit, while the partition's own timing keeps
