@@ -1,9 +1,10 @@
 source $::env(FLOW_ROOT)/common/platform.tcl
 source $::env(FLOW_ROOT)/common/vt_swap.tcl
 source $::env(FLOW_ROOT)/channel/settings.tcl
-# Sign-off's own extraction read the partition's setup 1.4 ps (make-signoff-2) and 6.7 ps (make-signoff-3's
-# first partition: +4.0 ps here, -2.7 ps at sign-off on chan_enable to out_i[13]) worse than this stage's, so
-# the partition's setup is met to 10 ps here.
+# Sign-off read the partition's setup 1.4 ps (make-signoff-2) and 6.7 ps (make-signoff-3's first partition)
+# worse than this stage did. Most of it was this stage's port reference (constraints read before the wires,
+# below); with that fixed the two agreed (partition-probe-2: +10.72 ps both). The 10-ps margin stays for
+# the sign-off side of the flow's extraction, which has not been measured apart.
 set eco_setup_margin 10
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
