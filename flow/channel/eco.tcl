@@ -2,9 +2,10 @@ source $::env(FLOW_ROOT)/common/platform.tcl
 source $::env(FLOW_ROOT)/common/vt_swap.tcl
 source $::env(FLOW_ROOT)/channel/settings.tcl
 # Sign-off read the partition's setup 1.4 ps (make-signoff-2) and 6.7 ps (make-signoff-3's first partition)
-# worse than this stage did. Most of it was this stage's port reference (constraints read before the wires,
-# below); with that fixed the two agreed on the worst path (partition-probe-2: +10.72 ps both). The 10-ps
-# margin stays for any difference between this stage's extraction and sign-off's on other paths.
+# worse than this stage did. The second miss was an input path, which this stage read 17.5 ps better because
+# it read its constraints before the wires (below); with that fixed the two agreed on the worst path
+# (partition-probe-2: +10.72 ps both). The 10-ps margin stays for any difference between this stage's
+# extraction and sign-off's on other paths.
 set eco_setup_margin 10
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
