@@ -1,7 +1,7 @@
 top-probe-2: per-partition control copies, 150-ps views and scan wires, judged at global route
 ==============================================================================================
 
-A scratch top (lead/t1) on the synthesized netlist with the per-partition
+A scratch top (build folder t1) on the synthesized netlist with the per-partition
 reset and page copies, against partition-route-8's database with views
 written from the 150-ps input edge, run to global route with 4 threads.
 It was not routed. Figures are the flow's estimates.

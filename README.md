@@ -13,7 +13,7 @@ peak monitors with PA mute, and the pipeline stations on the south edge.
 
 <img src="runs/images/release-1.0.png" width="360" alt="dpd_top after routing, release 1.0">
 
-**Release 1.0 is commit 8591f91 (tag `release-1.0`), and it is signed off.**
+**Release 1.0 is commit 8591f91, and it is signed off.**
 `make signoff` in a clean clone with an empty build folder, every stage
 built by the flow of that commit, gave SIGNOFF PASS for `dpd_channel` and
 for `dpd_top`, and every own check passed; `signoff run --release` then
