@@ -30,14 +30,11 @@ endef
 $(eval $(call handoff_copy,$(HO)/$(TOP).gds,$(TP)/$(TOP).gds))
 $(eval $(call handoff_copy,$(HO)/$(TOP).v,$(TP)/9_final.v))
 $(eval $(call handoff_copy,$(HO)/$(TOP).spef,$(TP)/9_final.spef))
-$(eval $(call handoff_copy,$(HO)/$(TOP).func.sdc,flow/constraints/$(TOP).func.sdc))
-$(eval $(call handoff_copy,$(HO)/$(TOP).shift.sdc,flow/constraints/$(TOP).shift.sdc))
 $(eval $(call handoff_copy,$(HO)/$(CHANNEL).gds,$(CH)/$(CHANNEL).gds))
 $(eval $(call handoff_copy,$(HO)/$(CHANNEL).lef,$(CH)/$(CHANNEL).lef))
 $(foreach corner,SS TT FF,$(eval $(call handoff_copy,$(HO)/$(CHANNEL)_$(corner).lib,$(CH)/$(CHANNEL)_$(corner).lib)))
 $(eval $(call handoff_copy,$(HO)/$(CHANNEL).v,$(CH)/10_final.v))
 $(eval $(call handoff_copy,$(HO)/$(CHANNEL).spef,$(CH)/10_final.spef))
-$(eval $(call handoff_copy,$(HO)/$(CHANNEL).func.sdc,$(CHANNEL_SDC)))
 $(eval $(call handoff_copy,$(HO)/htree.tcl,flow/top/htree.tcl))
 
 # TOP ABSTRACT AND TIMING MODEL
@@ -54,6 +51,22 @@ $(HO)/$(TOP)_%.lib: $(HO)/$(TOP).v $(HO)/$(TOP).spef $(HO)/$(CHANNEL)_%.lib $(HO
   flow/handoff/timing_model.tcl flow/top/corners.tcl $(HANDOFF_TOP_DB)
 	$(call run_stage,$(HO)/logs/$(TOP)_$*.log,env DESIGN=$(TOP) INPUT_DB=$(TP)/9_final.odb BLOCK_VIEW=$(HO)/$(CHANNEL) \
 	  CORNER=$* SDC_FILE=$(HO)/$(TOP).func.sdc SPEF=$(HO)/$(TOP).spef OUTPUT=$@ $(HANDOFF_OPENROAD) flow/handoff/timing_model.tcl)
+
+# CONSTRAINTS
+# The flow's SDC with every port delay's reference register resolved on the routed layout at SS, one session a
+# file. The netlist's copy stands for each level's database, as above.
+HANDOFF_CHANNEL_DB := $(call handoff_input,$(CH)/10_final.odb)
+HANDOFF_SDC := $(HO)/$(TOP).func.sdc $(HO)/$(TOP).shift.sdc $(HO)/$(CHANNEL).func.sdc
+HANDOFF_SDC_WRITER := flow/handoff/write_sdc.tcl flow/top/corners.tcl flow/common/platform.tcl flow/common/session.tcl
+
+$(HO)/$(TOP).%.sdc: flow/constraints/$(TOP).%.sdc $(HO)/$(TOP).v $(HO)/$(TOP).spef $(HO)/$(CHANNEL)_SS.lib \
+  $(HANDOFF_SDC_WRITER) $(HANDOFF_TOP_DB)
+	$(call run_stage,$(HO)/logs/$(TOP)_$*_sdc.log,env CORNER=SS SDC_FILE=$< INPUT_DB=$(TP)/9_final.odb \
+	  SPEF=$(HO)/$(TOP).spef BLOCK_VIEW=$(HO)/$(CHANNEL) OUTPUT=$@ $(HANDOFF_OPENROAD) flow/handoff/write_sdc.tcl)
+
+$(HO)/$(CHANNEL).func.sdc: $(CHANNEL_SDC) $(HO)/$(CHANNEL).v $(HO)/$(CHANNEL).spef $(HANDOFF_SDC_WRITER) $(HANDOFF_CHANNEL_DB)
+	$(call run_stage,$(HO)/logs/$(CHANNEL)_func_sdc.log,env CORNER=SS SDC_FILE=$< INPUT_DB=$(CH)/10_final.odb \
+	  SPEF=$(HO)/$(CHANNEL).spef OUTPUT=$@ $(HANDOFF_OPENROAD) flow/handoff/write_sdc.tcl)
 
 # SOUTH-EDGE PINS
 $(HO)/south_pins.txt: $(HO)/$(TOP).v flow/handoff/south_pins.tcl flow/top/south_pins.txt $(HANDOFF_TOP_DB)
