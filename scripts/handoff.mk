@@ -107,10 +107,29 @@ $(HO)/port_budgets.txt: $(HO)/flat_timing.txt flow/handoff/port_budgets.tcl sign
 # Every LEF and Liberty loads in OpenROAD, and the top's LEF holds the south pins in the held order
 HANDOFF_CHECK = env TOP_CELL=$(TOP) SOUTH_ORDER=flow/top/south_pins.txt $(HANDOFF_OPENROAD) flow/handoff/check_views.tcl
 
-$(HO)/read_back.txt: $(HO)/$(TOP).lef $(HO)/$(CHANNEL).lef $(HANDOFF_LIBS) flow/handoff/check_views.tcl
+# Each SDC loads in STA on its level's netlist, Liberty and parasitics, with no source, at_mean_arrival or warning, and gives
+# every port a delay. A check with no result line fails as one with a fault.
+handoff_level = $(if $(filter $(CHANNEL).%,$(notdir $(1))),$(CHANNEL),$(TOP))
+handoff_sdc_read = env DESIGN=$(2) NETLIST=$(HO)/$(2).v SPEF=$(HO)/$(2).spef \
+  $(if $(filter $(TOP),$(2)),BLOCK_VIEW=$(HO)/$(CHANNEL)) CORNER=SS SDC_FILE=$(1) \
+  sta -no_init -no_splash -exit flow/handoff/check_sdc.tcl
+define handoff_sdc_check
+	@log=$(HO)/logs/read_back_$(notdir $(1)).log; \
+	if ! $(call handoff_sdc_read,$(1),$(call handoff_level,$(1))) > $$log 2>&1 || ! grep -q "^ok    $(notdir $(1)) " $$log; then \
+	  grep -E "^(ok|FAIL|Error)" $$log; echo "FAILED: see $$log"; exit 1; fi
+endef
+HANDOFF_LEVEL_FILES := $(foreach level,$(TOP) $(CHANNEL),$(HO)/$(level).v $(HO)/$(level).spef)
+
+$(HO)/read_back.txt: $(HO)/$(TOP).lef $(HO)/$(CHANNEL).lef $(HANDOFF_LIBS) $(HANDOFF_SDC) $(HANDOFF_LEVEL_FILES) \
+  flow/handoff/check_views.tcl flow/handoff/check_sdc.tcl
 	@if ! LEF_FILES="$(HO)/$(TOP).lef $(HO)/$(CHANNEL).lef" LIB_FILES="$(HANDOFF_LIBS)" $(HANDOFF_CHECK) > $@.log 2>&1; then \
 	  grep -E "^(ok|FAIL|\[ERROR)" $@.log; echo "FAILED: see $@.log"; exit 1; fi
-	grep -E "^(ok|FAIL|HAND-OFF)" $@.log > $@
+	@mkdir -p $(HO)/logs
+	$(call handoff_sdc_check,$(HO)/$(TOP).func.sdc)
+	$(call handoff_sdc_check,$(HO)/$(TOP).shift.sdc)
+	$(call handoff_sdc_check,$(HO)/$(CHANNEL).func.sdc)
+	@{ grep -E "^(ok|FAIL)" $@.log; cat $(foreach sdc,$(HANDOFF_SDC),$(HO)/logs/read_back_$(notdir $(sdc)).log) | grep "^ok"; \
+	  grep "^HAND-OFF" $@.log; } > $@
 	@cat $@
 
 # The same check must fail on a top LEF with two south pins swapped, and on a truncated Liberty view
