@@ -132,8 +132,10 @@ $(HO)/read_back.txt: $(HO)/$(TOP).lef $(HO)/$(CHANNEL).lef $(HANDOFF_LIBS) $(HAN
 	  grep "^HAND-OFF" $@.log; } > $@
 	@cat $@
 
-# The same check must fail on a top LEF with two south pins swapped, and on a truncated Liberty view
-handoff-check-bad: $(HO)/$(TOP).lef $(HO)/$(CHANNEL).lef $(HO)/$(TOP)_FF.lib
+# The same check must fail on a top LEF with two south pins swapped, on a truncated Liberty view, and on a
+# partition SDC that sources the sign-off script again
+handoff-check-bad: $(HO)/$(TOP).lef $(HO)/$(CHANNEL).lef $(HO)/$(TOP)_FF.lib $(HO)/$(CHANNEL).func.sdc \
+  $(HO)/$(CHANNEL).v $(HO)/$(CHANNEL).spef
 	@mkdir -p $(HO)/bad
 	tclsh tests/cases/lef_swap_pins.tcl $(HO)/$(TOP).lef $(HO)/bad/$(TOP).lef "ch0_in_i[0]" "ch0_in_i[1]"
 	if LEF_FILES="$(HO)/bad/$(TOP).lef $(HO)/$(CHANNEL).lef" LIB_FILES="" $(HANDOFF_CHECK) > $(HO)/bad/swapped.log 2>&1; then \
@@ -144,3 +146,7 @@ handoff-check-bad: $(HO)/$(TOP).lef $(HO)/$(CHANNEL).lef $(HO)/$(TOP)_FF.lib
 	  > $(HO)/bad/truncated.log 2>&1; then \
 	  echo "read-back passed a truncated Liberty view"; exit 1; fi
 	grep -m1 "^\[ERROR STA-" $(HO)/bad/truncated.log
+	tclsh tests/cases/sdc_source.tcl $(HO)/$(CHANNEL).func.sdc $(HO)/bad/$(CHANNEL).func.sdc /opt/signoff/sdc.tcl
+	if $(call handoff_sdc_read,$(HO)/bad/$(CHANNEL).func.sdc,$(CHANNEL)) > $(HO)/bad/sourced.log 2>&1; then \
+	  echo "read-back passed an SDC that sources a script"; exit 1; fi
+	grep "^FAIL  $(CHANNEL).func.sdc line 2 sources a file: source /opt/signoff/sdc.tcl$$" $(HO)/bad/sourced.log
