@@ -23,8 +23,16 @@ The views are then read back in OpenROAD (``read_back.txt``): each LEF and
 each Liberty view loads, each Liberty view holds every signal pin of its
 LEF, the top's supply pins are on M9, and the top's LEF holds the south
 pins in the held order.
+Each SDC file is read back in OpenSTA on its level's hand-off netlist,
+Liberty views at SS and SPEF.
+That read fails on a line that sources a file, on a call of
+``at_mean_arrival`` or of any other undefined command, on any warning or
+error while the file is read, and on a port other than a clock that has
+no input or output delay in the file's mode.
+A port held by case analysis in the mode (``scan_enable``) needs no delay.
 ``make handoff-check-bad`` shows that the read-back fails on a top LEF
-with two south pins swapped and on a truncated Liberty view.
+with two south pins swapped, on a truncated Liberty view, and on the
+partition's SDC with the sign-off script sourced again.
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +80,7 @@ with two south pins swapped and on a truncated Liberty view.
    * - port budgets used by the top, per partition copy
      - ``port_budgets.txt``
      - ``handoff-budgets``
-   * - read-back of the views
+   * - read-back of the views and SDC files
      - ``read_back.txt``
      - ``handoff-check``
 
@@ -107,14 +115,76 @@ What the views do not carry:
 - The abstracts' obstructions cover the whole outline on every layer that
   the level uses, M9 included, so the top's supply pins (USE POWER and
   USE GROUND, 18 straps each on M9) lie inside the M9 obstruction.
-- The SDC files source the sign-off tool's ``sdc.tcl`` for
-  ``at_mean_arrival``, which sets the budgets against the register
-  nearest the mean clock arrival.
-  A tool without it needs that reference named in its place.
+- The SDC files name each budget's reference register as found on this
+  layout at SS.
+  A later layout can put the mean clock arrival nearer another register,
+  so the files are written again with every hand-off and serve this
+  layout only.
 - The register file has no layout in the kit, so its cell is empty in
   both GDS files.
 - The block's netlist keeps the fill, decap and tap cells, which have no
   timing view.
+
+Hand-off constraints
+--------------------
+
+The flow's constraints count every port delay from the register nearest
+the mean clock arrival, which the sign-off tool's ``at_mean_arrival``
+finds on the layout.
+The hand-off SDC files are written from them with that register named,
+so that they need neither the sign-off script nor ``at_mean_arrival``.
+Each file is written in a session of its own on its level's routed
+database with the extracted wires at SS, and each port delay reads
+``-clock CLOCK -reference_pin [get_pins {PIN}]``.
+The file also propagates every clock, as ``at_mean_arrival`` does once the
+tree is built, because on an ideal clock the delays would count from the
+clock's edge at its pin.
+The first line of each file names the flow's SDC that it was written
+from, and the rest keeps that file's sections and comments.
+
+In release-1.0 the hand-off names the registers that sign-off took at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - clock
+     - reference register
+   * - ``dpd_top.func.sdc``, ``dpd_top.shift.sdc``
+     - ``clk``
+     - ``g_channel[7].u_peak_monitor.level_q[11]$_SDFF_PN0_``
+   * - ``dpd_top.func.sdc``, ``dpd_top.shift.sdc``
+     - ``reg_clk``
+     - ``request_wdata[14]$_DFFE_PP_``
+   * - ``dpd_channel.func.sdc``
+     - ``clk``
+     - ``u_filter.offset_stage12[21]$_DFF_P_``
+
+The read-back of the same files gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - inputs with delays
+     - outputs with delays
+     - clocks
+     - by case analysis
+   * - ``dpd_top.func.sdc``
+     - 331
+     - 325
+     - ``clk``, ``reg_clk``
+     - ``scan_enable``
+   * - ``dpd_top.shift.sdc``
+     - 331
+     - 325
+     - ``clk``, ``reg_clk``
+     - ``scan_enable``
+   * - ``dpd_channel.func.sdc``
+     - 114
+     - 108
+     - ``clk``
+     - ``scan_enable``
 
 South-edge pin order
 --------------------
