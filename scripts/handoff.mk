@@ -30,14 +30,11 @@ endef
 $(eval $(call handoff_copy,$(HO)/$(TOP).gds,$(TP)/$(TOP).gds))
 $(eval $(call handoff_copy,$(HO)/$(TOP).v,$(TP)/9_final.v))
 $(eval $(call handoff_copy,$(HO)/$(TOP).spef,$(TP)/9_final.spef))
-$(eval $(call handoff_copy,$(HO)/$(TOP).func.sdc,flow/constraints/$(TOP).func.sdc))
-$(eval $(call handoff_copy,$(HO)/$(TOP).shift.sdc,flow/constraints/$(TOP).shift.sdc))
 $(eval $(call handoff_copy,$(HO)/$(CHANNEL).gds,$(CH)/$(CHANNEL).gds))
 $(eval $(call handoff_copy,$(HO)/$(CHANNEL).lef,$(CH)/$(CHANNEL).lef))
 $(foreach corner,SS TT FF,$(eval $(call handoff_copy,$(HO)/$(CHANNEL)_$(corner).lib,$(CH)/$(CHANNEL)_$(corner).lib)))
 $(eval $(call handoff_copy,$(HO)/$(CHANNEL).v,$(CH)/10_final.v))
 $(eval $(call handoff_copy,$(HO)/$(CHANNEL).spef,$(CH)/10_final.spef))
-$(eval $(call handoff_copy,$(HO)/$(CHANNEL).func.sdc,$(CHANNEL_SDC)))
 $(eval $(call handoff_copy,$(HO)/htree.tcl,flow/top/htree.tcl))
 
 # TOP ABSTRACT AND TIMING MODEL
@@ -54,6 +51,22 @@ $(HO)/$(TOP)_%.lib: $(HO)/$(TOP).v $(HO)/$(TOP).spef $(HO)/$(CHANNEL)_%.lib $(HO
   flow/handoff/timing_model.tcl flow/top/corners.tcl $(HANDOFF_TOP_DB)
 	$(call run_stage,$(HO)/logs/$(TOP)_$*.log,env DESIGN=$(TOP) INPUT_DB=$(TP)/9_final.odb BLOCK_VIEW=$(HO)/$(CHANNEL) \
 	  CORNER=$* SDC_FILE=$(HO)/$(TOP).func.sdc SPEF=$(HO)/$(TOP).spef OUTPUT=$@ $(HANDOFF_OPENROAD) flow/handoff/timing_model.tcl)
+
+# CONSTRAINTS
+# The flow's SDC with every port delay's reference register resolved on the routed layout at SS, one session a
+# file. The netlist's copy stands for each level's database, as above.
+HANDOFF_CHANNEL_DB := $(call handoff_input,$(CH)/10_final.odb)
+HANDOFF_SDC := $(HO)/$(TOP).func.sdc $(HO)/$(TOP).shift.sdc $(HO)/$(CHANNEL).func.sdc
+HANDOFF_SDC_WRITER := flow/handoff/write_sdc.tcl flow/top/corners.tcl flow/common/platform.tcl flow/common/session.tcl
+
+$(HO)/$(TOP).%.sdc: flow/constraints/$(TOP).%.sdc $(HO)/$(TOP).v $(HO)/$(TOP).spef $(HO)/$(CHANNEL)_SS.lib \
+  $(HANDOFF_SDC_WRITER) $(HANDOFF_TOP_DB)
+	$(call run_stage,$(HO)/logs/$(TOP)_$*_sdc.log,env CORNER=SS SDC_FILE=$< INPUT_DB=$(TP)/9_final.odb \
+	  SPEF=$(HO)/$(TOP).spef BLOCK_VIEW=$(HO)/$(CHANNEL) OUTPUT=$@ $(HANDOFF_OPENROAD) flow/handoff/write_sdc.tcl)
+
+$(HO)/$(CHANNEL).func.sdc: $(CHANNEL_SDC) $(HO)/$(CHANNEL).v $(HO)/$(CHANNEL).spef $(HANDOFF_SDC_WRITER) $(HANDOFF_CHANNEL_DB)
+	$(call run_stage,$(HO)/logs/$(CHANNEL)_func_sdc.log,env CORNER=SS SDC_FILE=$< INPUT_DB=$(CH)/10_final.odb \
+	  SPEF=$(HO)/$(CHANNEL).spef OUTPUT=$@ $(HANDOFF_OPENROAD) flow/handoff/write_sdc.tcl)
 
 # SOUTH-EDGE PINS
 $(HO)/south_pins.txt: $(HO)/$(TOP).v flow/handoff/south_pins.tcl flow/top/south_pins.txt $(HANDOFF_TOP_DB)
@@ -94,14 +107,35 @@ $(HO)/port_budgets.txt: $(HO)/flat_timing.txt flow/handoff/port_budgets.tcl sign
 # Every LEF and Liberty loads in OpenROAD, and the top's LEF holds the south pins in the held order
 HANDOFF_CHECK = env TOP_CELL=$(TOP) SOUTH_ORDER=flow/top/south_pins.txt $(HANDOFF_OPENROAD) flow/handoff/check_views.tcl
 
-$(HO)/read_back.txt: $(HO)/$(TOP).lef $(HO)/$(CHANNEL).lef $(HANDOFF_LIBS) flow/handoff/check_views.tcl
+# Each SDC loads in STA on its level's netlist, Liberty and parasitics, with no source, at_mean_arrival or warning, and gives
+# every port a delay. A check with no result line fails as one with a fault.
+handoff_level = $(if $(filter $(CHANNEL).%,$(notdir $(1))),$(CHANNEL),$(TOP))
+handoff_sdc_read = env DESIGN=$(2) NETLIST=$(HO)/$(2).v SPEF=$(HO)/$(2).spef \
+  $(if $(filter $(TOP),$(2)),BLOCK_VIEW=$(HO)/$(CHANNEL)) CORNER=SS SDC_FILE=$(1) \
+  sta -no_init -no_splash -exit flow/handoff/check_sdc.tcl
+define handoff_sdc_check
+	@log=$(HO)/logs/read_back_$(notdir $(1)).log; \
+	if ! $(call handoff_sdc_read,$(1),$(call handoff_level,$(1))) > $$log 2>&1 || ! grep -q "^ok    $(notdir $(1)) " $$log; then \
+	  grep -E "^(ok|FAIL|Error)" $$log; echo "FAILED: see $$log"; exit 1; fi
+endef
+HANDOFF_LEVEL_FILES := $(foreach level,$(TOP) $(CHANNEL),$(HO)/$(level).v $(HO)/$(level).spef)
+
+$(HO)/read_back.txt: $(HO)/$(TOP).lef $(HO)/$(CHANNEL).lef $(HANDOFF_LIBS) $(HANDOFF_SDC) $(HANDOFF_LEVEL_FILES) \
+  flow/handoff/check_views.tcl flow/handoff/check_sdc.tcl
 	@if ! LEF_FILES="$(HO)/$(TOP).lef $(HO)/$(CHANNEL).lef" LIB_FILES="$(HANDOFF_LIBS)" $(HANDOFF_CHECK) > $@.log 2>&1; then \
 	  grep -E "^(ok|FAIL|\[ERROR)" $@.log; echo "FAILED: see $@.log"; exit 1; fi
-	grep -E "^(ok|FAIL|HAND-OFF)" $@.log > $@
+	@mkdir -p $(HO)/logs
+	$(call handoff_sdc_check,$(HO)/$(TOP).func.sdc)
+	$(call handoff_sdc_check,$(HO)/$(TOP).shift.sdc)
+	$(call handoff_sdc_check,$(HO)/$(CHANNEL).func.sdc)
+	@{ grep -E "^(ok|FAIL)" $@.log; cat $(foreach sdc,$(HANDOFF_SDC),$(HO)/logs/read_back_$(notdir $(sdc)).log) | grep "^ok"; \
+	  grep "^HAND-OFF" $@.log; } > $@
 	@cat $@
 
-# The same check must fail on a top LEF with two south pins swapped, and on a truncated Liberty view
-handoff-check-bad: $(HO)/$(TOP).lef $(HO)/$(CHANNEL).lef $(HO)/$(TOP)_FF.lib
+# The same check must fail on a top LEF with two south pins swapped, on a truncated Liberty view, and on a
+# partition SDC that sources the sign-off script again
+handoff-check-bad: $(HO)/$(TOP).lef $(HO)/$(CHANNEL).lef $(HO)/$(TOP)_FF.lib $(HO)/$(CHANNEL).func.sdc \
+  $(HO)/$(CHANNEL).v $(HO)/$(CHANNEL).spef
 	@mkdir -p $(HO)/bad
 	tclsh tests/cases/lef_swap_pins.tcl $(HO)/$(TOP).lef $(HO)/bad/$(TOP).lef "ch0_in_i[0]" "ch0_in_i[1]"
 	if LEF_FILES="$(HO)/bad/$(TOP).lef $(HO)/$(CHANNEL).lef" LIB_FILES="" $(HANDOFF_CHECK) > $(HO)/bad/swapped.log 2>&1; then \
@@ -112,3 +146,7 @@ handoff-check-bad: $(HO)/$(TOP).lef $(HO)/$(CHANNEL).lef $(HO)/$(TOP)_FF.lib
 	  > $(HO)/bad/truncated.log 2>&1; then \
 	  echo "read-back passed a truncated Liberty view"; exit 1; fi
 	grep -m1 "^\[ERROR STA-" $(HO)/bad/truncated.log
+	tclsh tests/cases/sdc_source.tcl $(HO)/$(CHANNEL).func.sdc $(HO)/bad/$(CHANNEL).func.sdc /opt/signoff/sdc.tcl
+	if $(call handoff_sdc_read,$(HO)/bad/$(CHANNEL).func.sdc,$(CHANNEL)) > $(HO)/bad/sourced.log 2>&1; then \
+	  echo "read-back passed an SDC that sources a script"; exit 1; fi
+	grep "^FAIL  $(CHANNEL).func.sdc line 2 sources a file: source /opt/signoff/sdc.tcl$$" $(HO)/bad/sourced.log
