@@ -222,8 +222,8 @@ if {$worst_hop ne ""} {
 }
 
 # PARTITION BOUNDARY
-# Times at every copy's ports, for the hand-off's port budget report
-if {$mode eq "func" && $corner eq "SS" && $clock_tree_built} { source $::env(FLOW_ROOT)/handoff/boundary.tcl }
+# Times at every copy's ports, for the port budget check
+if {$mode eq "func" && $clock_tree_built} { source $::env(FLOW_ROOT)/handoff/boundary.tcl }
 
 if {[llength $misses] && [info exists ::env(SLACK_FAILS)] && $::env(SLACK_FAILS)} {
   error "[llength $misses] path classes with negative slack"
