@@ -4,9 +4,9 @@
 # The partition's sign-off runs beside the top's build, and the top's beside the own checks, each on
 # SIGNOFF_CORES of its own, so that neither sign-off run adds its time to the target's (the top's took
 # 45 minutes in make-signoff-3, most of it in DRC). Each writes to a log of its own, shown once it ends.
-SIGNOFF_CHECKS := check-floorplan-final check-htree check-clock-tree flat-timing check-cells check-latency \
-  check-scan check-four-state
-# The hand-off folder last, from the same databases and the flat run above
+SIGNOFF_CHECKS := check-floorplan-final check-htree check-clock-tree flat-timing check-budgets check-cells \
+  check-latency check-scan check-four-state
+# The hand-off folder last, from the same databases and the flat run above, with the budget report as written
 SIGNOFF_CHECKS += handoff
 
 .PHONY: signoff signoff-channel signoff-top signoff-checks

@@ -11,13 +11,12 @@ HANDOFF_CHANNEL := $(addprefix $(HO)/$(CHANNEL),.gds .lef _SS.lib _TT.lib _FF.li
 HANDOFF_REPORTS := $(addprefix $(HO)/,south_pins.txt htree.tcl htree_taps.txt flat_timing.txt port_budgets.txt)
 HANDOFF_LIBS := $(filter %.lib,$(HANDOFF_TOP) $(HANDOFF_CHANNEL))
 
-.PHONY: handoff handoff-pins handoff-budgets handoff-check handoff-check-bad
+.PHONY: handoff handoff-pins handoff-check handoff-check-bad check-budgets
 
 handoff: $(HANDOFF_TOP) $(HANDOFF_CHANNEL) $(HANDOFF_REPORTS) $(HO)/read_back.txt
 	@ls -l $(HANDOFF_TOP) $(HANDOFF_CHANNEL) $(HANDOFF_REPORTS)
 
 handoff-pins: $(HO)/south_pins.txt
-handoff-budgets: $(HO)/port_budgets.txt
 handoff-check: $(HO)/read_back.txt
 
 # COPIES
@@ -72,7 +71,7 @@ $(HO)/htree_taps.txt: $(HO)/$(TOP).spef FORCE
 # The flat timing run, again where its report is missing or older than a netlist or parasitics file. The hand-off
 # carries the report whatever its slack, so that a miss does not stop it here.
 HANDOFF_FLAT_INPUTS := $(FLAT_CHANNEL_NETLIST) $(FLAT_TOP_NETLIST) $(call flat_channel_spef,SS) $(call flat_top_spef,SS)
-HANDOFF_BOUNDARY := $(FLAT)/func_SS/boundary.txt
+HANDOFF_BOUNDARY := $(FLAT)/func_SS/boundary.txt $(FLAT)/func_FF/boundary.txt
 
 $(HO)/flat_timing.txt: $(HO)/$(TOP).v $(HO)/$(CHANNEL).v FORCE
 	@stale=0; \
@@ -81,14 +80,25 @@ $(HO)/flat_timing.txt: $(HO)/$(TOP).v $(HO)/$(CHANNEL).v FORCE
 	  for source in $(HANDOFF_FLAT_INPUTS); do [ -f $$input ] && [ $$source -nt $$input ] && stale=1; done; \
 	done; \
 	if [ $$stale = 1 ]; then $(MAKE) --no-print-directory flat-timing FLAT_SLACK_FAILS=0; fi
-	@test -f $(HANDOFF_BOUNDARY) || { echo "FAILED: the flat timing run wrote no $(HANDOFF_BOUNDARY)"; exit 1; }
+	@for input in $(HANDOFF_BOUNDARY); do \
+	  test -f $$input || { echo "FAILED: the flat timing run wrote no $$input"; exit 1; }; \
+	done
 	@mkdir -p $(@D)
 	@cmp -s $(FLAT)/flat_timing.txt $@ || cp -p $(FLAT)/flat_timing.txt $@
 
 # PORT BUDGETS
-# Each partition copy's port groups against its budgets, from the flat run at SS in the functional mode
+# Each partition copy's port groups against the budgets of the partition's sign-off file, the maximum delays
+# from the flat run at SS and the minimum delays from the one at FF, both in the functional mode. The check
+# writes its report whatever the verdict. The hand-off carries that report as it stands, so that a row over
+# budget fails check-budgets but does not stop the hand-off.
+BUDGET_CHECK := tclsh flow/handoff/port_budgets.tcl
+
+check-budgets: $(HO)/flat_timing.txt
+	$(BUDGET_CHECK) $(HANDOFF_BOUNDARY) signoff/$(CHANNEL).toml $(HO)/port_budgets.txt
+
 $(HO)/port_budgets.txt: $(HO)/flat_timing.txt flow/handoff/port_budgets.tcl signoff/$(CHANNEL).toml
-	tclsh flow/handoff/port_budgets.tcl $(HANDOFF_BOUNDARY) signoff/$(CHANNEL).toml $@
+	$(MAKE) --no-print-directory check-budgets || echo "port budgets: the hand-off carries a failing report"
+	@test -s $@
 
 # READ-BACK
 # Every LEF and Liberty loads in OpenROAD, and the top's LEF holds the south pins in the held order
