@@ -11,7 +11,7 @@ HANDOFF_CHANNEL := $(addprefix $(HO)/$(CHANNEL),.gds .lef _SS.lib _TT.lib _FF.li
 HANDOFF_REPORTS := $(addprefix $(HO)/,south_pins.txt htree.tcl htree_taps.txt flat_timing.txt port_budgets.txt)
 HANDOFF_LIBS := $(filter %.lib,$(HANDOFF_TOP) $(HANDOFF_CHANNEL))
 
-.PHONY: handoff handoff-pins handoff-check handoff-check-bad check-budgets
+.PHONY: handoff handoff-pins handoff-check handoff-check-bad check-budgets check-budgets-bad
 
 handoff: $(HANDOFF_TOP) $(HANDOFF_CHANNEL) $(HANDOFF_REPORTS) $(HO)/read_back.txt
 	@ls -l $(HANDOFF_TOP) $(HANDOFF_CHANNEL) $(HANDOFF_REPORTS)
@@ -99,6 +99,37 @@ check-budgets: $(HO)/flat_timing.txt
 $(HO)/port_budgets.txt: $(HO)/flat_timing.txt flow/handoff/port_budgets.tcl signoff/$(CHANNEL).toml
 	$(MAKE) --no-print-directory check-budgets || echo "port budgets: the hand-off carries a failing report"
 	@test -s $@
+
+# The same check must pass on a pair of boundary files within budget, and fail on each of its bad inputs
+# with the reason that it was made for. The rows over budget lie outside the period, so that they stay over
+# whatever budgets the partition takes.
+BUDGETS_BAD := $(BUILD_ROOT)/budgets_bad
+BUDGET_CASES := tests/cases/budgets
+
+check-budgets-bad:
+	@mkdir -p $(BUDGETS_BAD)
+	$(BUDGET_CHECK) $(BUDGET_CASES)_SS.txt $(BUDGET_CASES)_FF.txt signoff/$(CHANNEL).toml $(BUDGETS_BAD)/within.txt \
+	  > $(BUDGETS_BAD)/within.log || { cat $(BUDGETS_BAD)/within.log; echo "port budget check failed within budget"; exit 1; }
+	if $(BUDGET_CHECK) $(BUDGET_CASES)_over_SS.txt $(BUDGET_CASES)_over_FF.txt signoff/$(CHANNEL).toml \
+	  $(BUDGETS_BAD)/over.txt > $(BUDGETS_BAD)/over.log; then echo "port budget check passed rows over budget"; exit 1; fi
+	grep "^FAIL  u_channel3 sample inputs: maximum delay 850.0 ps at in_i\[0\], over" $(BUDGETS_BAD)/over.log
+	grep "^FAIL  u_channel1 scan: minimum delay -150.0 ps at scan_in\[0\], under" $(BUDGETS_BAD)/over.log
+	grep "^FAIL  u_channel4 sample outputs: minimum delay -150.0 ps at out_q\[0\], under" $(BUDGETS_BAD)/over.log
+	if $(BUDGET_CHECK) $(BUDGET_CASES)_SS.txt $(BUDGET_CASES)_unreadable_FF.txt signoff/$(CHANNEL).toml \
+	  $(BUDGETS_BAD)/unreadable.txt > $(BUDGETS_BAD)/unreadable.log; then echo "port budget check passed an unreadable line"; exit 1; fi
+	grep "^FAIL  $(BUDGET_CASES)_unreadable_FF.txt line 44 not read" $(BUDGETS_BAD)/unreadable.log
+	if $(BUDGET_CHECK) $(BUDGET_CASES)_no_copy_SS.txt $(BUDGET_CASES)_FF.txt signoff/$(CHANNEL).toml \
+	  $(BUDGETS_BAD)/no_copy.txt > $(BUDGETS_BAD)/no_copy.log; then echo "port budget check passed a missing copy"; exit 1; fi
+	grep "^FAIL  $(BUDGET_CASES)_no_copy_SS.txt gives no port of u_channel5$$" $(BUDGETS_BAD)/no_copy.log
+	if $(BUDGET_CHECK) $(BUDGET_CASES)_no_group_SS.txt $(BUDGET_CASES)_no_group_FF.txt signoff/$(CHANNEL).toml \
+	  $(BUDGETS_BAD)/no_group.txt > $(BUDGETS_BAD)/no_group.log; then echo "port budget check passed a missing group"; exit 1; fi
+	grep "^FAIL  u_channel0 has no port of group link out$$" $(BUDGETS_BAD)/no_group.log
+	if $(BUDGET_CHECK) $(BUDGET_CASES)_FF.txt $(BUDGET_CASES)_FF.txt signoff/$(CHANNEL).toml \
+	  $(BUDGETS_BAD)/corner.txt > $(BUDGETS_BAD)/corner.log; then echo "port budget check passed a file of the wrong corner"; exit 1; fi
+	grep "^FAIL  $(BUDGET_CASES)_FF.txt is not the max delays of the functional mode at SS" $(BUDGETS_BAD)/corner.log
+	if $(BUDGET_CHECK) $(BUDGET_CASES)_SS.txt $(BUDGETS_BAD)/missing.txt signoff/$(CHANNEL).toml \
+	  $(BUDGETS_BAD)/missing_file.txt > $(BUDGETS_BAD)/missing_file.log; then echo "port budget check passed a missing file"; exit 1; fi
+	grep "^FAIL  cannot read $(BUDGETS_BAD)/missing.txt$$" $(BUDGETS_BAD)/missing_file.log
 
 # READ-BACK
 # Every LEF and Liberty loads in OpenROAD, and the top's LEF holds the south pins in the held order
