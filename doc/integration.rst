@@ -69,24 +69,50 @@ with two south pins swapped and on a truncated Liberty view.
    * - flat timing report
      - ``flat_timing.txt``
      - ``handoff`` (from ``flat-timing``)
-   * - port budgets used by the top, per partition copy
+   * - port budgets used by the top, per partition copy, maximum and
+       minimum
      - ``port_budgets.txt``
-     - ``handoff-budgets``
+     - ``handoff`` (from ``check-budgets``)
    * - read-back of the views
      - ``read_back.txt``
      - ``handoff-check``
 
-The port budget report takes each copy's mean clock arrival at its own
-flip-flops from the flat run at SS, and gives, for each port group, the
-budget of the partition's sign-off configuration (350 ps, and 500 ps on
-the write link), the part that the top uses and what is left.
-For an input the top's part runs from that mean arrival to the latest
+The port budget report is written by ``make check-budgets``, which
+``make signoff`` runs before the hand-off, and the hand-off carries it as
+the check wrote it, failing rows included.
+For each partition copy and port group it gives, on each side, the
+budget of the partition's sign-off configuration (the specification,
+section Partition port budgets), the part that the top uses, what is
+left and the pin with the least left.
+Every figure counts from the copy's mean clock arrival at its own
+flip-flops.
+Where several entries of the configuration match a port, each binds the
+partition's constraints, so the top may use the largest maximum and the
+smallest minimum among them.
+
+The maximum side comes from the flat run at SS in the functional mode.
+For an input the top's part runs from the mean arrival to the latest
 arrival at the first cells inside the copy.
 For an output it runs from the copy's driver to the top's capturing
 register, less the setup uncertainty that the partition's budget already
 holds.
+The minimum side comes from the flat run at FF.
+For an input it is the earliest arrival at the first cells, less the
+mean.
+For an output it is how long before the mean the top lets the data
+change at the driver, found from the worst hold path through it and less
+the hold uncertainty.
+The maximum must be at most its budget and the minimum at least its
+budget, so with a minimum of 0 the top never needs an output held past
+the mean arrival.
 OpenSTA gives no time at a hierarchical pin, so the short wire between
-the partition edge and that first cell or driver counts with the top.
+the partition edge and that first cell or driver counts with the top,
+which favours the top by a few picoseconds on the minimum side.
+
+The check fails as well on a missing boundary file, one of another mode
+or corner, a line that it cannot read, and a copy or port group that it
+does not find.
+``make check-budgets-bad`` shows each of these failures.
 
 What the views do not carry:
 

@@ -89,7 +89,7 @@ of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make channel-gds channel-abstract` | the partition to GDS through clock tree, routing, the ECO (Vt swaps chosen on extracted wires and made on the routed database) and extraction, with its abstract and one timing view per corner |
 | `make top-gds` | the top to GDS with the H-tree and the same ECO (needs the partition's views and GDS) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each level (the partition's beside the top's build, the top's beside the own checks, each on `SIGNOFF_CORES` cores), then the own checks below; fails at the end if any failed |
-| `make check-floorplan-final check-htree check-clock-tree flat-timing check-cells check-latency check-scan check-four-state` | the own checks: floorplan and utilization, H-tree tap report, flat insertion and skew, flat timing across both levels at SS and FF in both modes, hold-buffer and SLVT shares, latency, scan shift through all 18 chains, four-state reset simulation |
+| `make check-floorplan-final check-htree check-clock-tree flat-timing check-budgets check-cells check-latency check-scan check-four-state` | the own checks: floorplan and utilization, H-tree tap report, flat insertion and skew, flat timing across both levels at SS and FF in both modes, port budgets of every partition copy (maximum delays at SS, minimum at FF), hold-buffer and SLVT shares, latency, scan shift through all 18 chains, four-state reset simulation |
 | `make check-*-bad` | each own check on its bad input, which must fail |
 | `signoff run signoff/dpd_top.toml` | sign-off of a level; `--only` for groups, `-D build=DIR` for another build root, `-D channel_report=FILE` for the partition's whole run that the top's decks rely on |
 
