@@ -69,7 +69,20 @@ views read back).
 
 Open:
 
-- `signoff/pending` is empty: no row of the sign-off is open.
+- `signoff/pending` holds no row of the sign-off command. Its one row,
+  `port_budgets`, is the port budget check below.
+- `make check-budgets`, added after release 1.0, fails on release-1.0's
+  databases, with 19 of its 48 copy and group rows over budget. At SS, on
+  the maximum side, these are the 17 rows that the report showed before:
+  the scan ports of every copy (up to 599.9 ps of 350), `write_dropped`
+  on five copies (up to 478.6 ps) and the back-row sample inputs (up to
+  401.8 ps). At FF, on the minimum side, the scan inputs of seven copies
+  arrive 15.5 to 98.8 ps after the mean clock arrival, against a minimum
+  of 100 ps, and the sample inputs of `u_channel4` and `u_channel6` 0.9
+  and 1.5 ps before it. Flat timing meets every class at both corners,
+  and the partitions use less than their share, but the partition's
+  sign-off assumes the budgets, so a copy placed elsewhere needs flat
+  timing again.
 - The south-edge pin order awaits the front-end owner's acceptance
   (unchanged since commit 018663d).
 - The figures through the register files are estimates, since the kit
@@ -158,15 +171,9 @@ What the checks pass but show, or what we found by reasoning:
   scan inputs at least 100 ps after the mean clock arrival and has no
   hold buffers behind them; the near partitions' chains rely on the top's
   hold repair on each chain's last net, and the top's worst hold is there
-  (+6.6 ps at FF at sign-off, `scan_in[3]` into `u_channel1`). The port
-  budget report judges maximum delays only, so that minimum is checked by
-  the top's sign-off and flat timing, not by a budget line.
-- The port budget report gives 17 of its 48 copy and group rows over the
-  partition's budget in release-1.0 (back-row sample inputs up to 401.8 ps
-  of 350, `write_dropped`, and the scan ports), while the partitions use
-  less than their share and flat timing meets every class. The partition's
-  sign-off assumes the budgets, so a copy placed elsewhere needs flat
-  timing again.
+  (+6.6 ps at FF at sign-off, `scan_in[3]` into `u_channel1`). In the
+  functional mode at FF the scan inputs of seven copies still arrive
+  before the 100 ps that the partition assumes (section Closed and open).
 - Timing margins are thinnest inside the partitions: +10.7 ps setup at SS
   and +3.1 ps hold at FF, flat and at the partition's sign-off.
 - The flow's ECO and final report read the constraints before the
