@@ -11,13 +11,12 @@ HANDOFF_CHANNEL := $(addprefix $(HO)/$(CHANNEL),.gds .lef _SS.lib _TT.lib _FF.li
 HANDOFF_REPORTS := $(addprefix $(HO)/,south_pins.txt htree.tcl htree_taps.txt flat_timing.txt port_budgets.txt)
 HANDOFF_LIBS := $(filter %.lib,$(HANDOFF_TOP) $(HANDOFF_CHANNEL))
 
-.PHONY: handoff handoff-pins handoff-budgets handoff-check handoff-check-bad
+.PHONY: handoff handoff-pins handoff-check handoff-check-bad check-budgets check-budgets-bad
 
 handoff: $(HANDOFF_TOP) $(HANDOFF_CHANNEL) $(HANDOFF_REPORTS) $(HO)/read_back.txt
 	@ls -l $(HANDOFF_TOP) $(HANDOFF_CHANNEL) $(HANDOFF_REPORTS)
 
 handoff-pins: $(HO)/south_pins.txt
-handoff-budgets: $(HO)/port_budgets.txt
 handoff-check: $(HO)/read_back.txt
 
 # COPIES
@@ -85,7 +84,7 @@ $(HO)/htree_taps.txt: $(HO)/$(TOP).spef FORCE
 # The flat timing run, again where its report is missing or older than a netlist or parasitics file. The hand-off
 # carries the report whatever its slack, so that a miss does not stop it here.
 HANDOFF_FLAT_INPUTS := $(FLAT_CHANNEL_NETLIST) $(FLAT_TOP_NETLIST) $(call flat_channel_spef,SS) $(call flat_top_spef,SS)
-HANDOFF_BOUNDARY := $(FLAT)/func_SS/boundary.txt
+HANDOFF_BOUNDARY := $(FLAT)/func_SS/boundary.txt $(FLAT)/func_FF/boundary.txt
 
 $(HO)/flat_timing.txt: $(HO)/$(TOP).v $(HO)/$(CHANNEL).v FORCE
 	@stale=0; \
@@ -94,14 +93,56 @@ $(HO)/flat_timing.txt: $(HO)/$(TOP).v $(HO)/$(CHANNEL).v FORCE
 	  for source in $(HANDOFF_FLAT_INPUTS); do [ -f $$input ] && [ $$source -nt $$input ] && stale=1; done; \
 	done; \
 	if [ $$stale = 1 ]; then $(MAKE) --no-print-directory flat-timing FLAT_SLACK_FAILS=0; fi
-	@test -f $(HANDOFF_BOUNDARY) || { echo "FAILED: the flat timing run wrote no $(HANDOFF_BOUNDARY)"; exit 1; }
+	@for input in $(HANDOFF_BOUNDARY); do \
+	  test -f $$input || { echo "FAILED: the flat timing run wrote no $$input"; exit 1; }; \
+	done
 	@mkdir -p $(@D)
 	@cmp -s $(FLAT)/flat_timing.txt $@ || cp -p $(FLAT)/flat_timing.txt $@
 
 # PORT BUDGETS
-# Each partition copy's port groups against its budgets, from the flat run at SS in the functional mode
+# Each partition copy's port groups against the budgets of the partition's sign-off file, the maximum delays
+# from the flat run at SS and the minimum delays from the one at FF, both in the functional mode. The check
+# writes its report whatever the verdict. The hand-off carries that report as it stands, so that a row over
+# budget fails check-budgets but does not stop the hand-off.
+BUDGET_CHECK := tclsh flow/handoff/port_budgets.tcl
+
+check-budgets: $(HO)/flat_timing.txt
+	$(BUDGET_CHECK) $(HANDOFF_BOUNDARY) signoff/$(CHANNEL).toml $(HO)/port_budgets.txt
+
 $(HO)/port_budgets.txt: $(HO)/flat_timing.txt flow/handoff/port_budgets.tcl signoff/$(CHANNEL).toml
-	tclsh flow/handoff/port_budgets.tcl $(HANDOFF_BOUNDARY) signoff/$(CHANNEL).toml $@
+	$(MAKE) --no-print-directory check-budgets || echo "port budgets: the hand-off carries a failing report"
+	@test -s $@
+
+# The same check must pass on a pair of boundary files within budget, and fail on each of its bad inputs
+# with the reason that it was made for. The rows over budget lie outside the period, so that they stay over
+# whatever budgets the partition takes.
+BUDGETS_BAD := $(BUILD_ROOT)/budgets_bad
+BUDGET_CASES := tests/cases/budgets
+
+check-budgets-bad:
+	@mkdir -p $(BUDGETS_BAD)
+	$(BUDGET_CHECK) $(BUDGET_CASES)_SS.txt $(BUDGET_CASES)_FF.txt signoff/$(CHANNEL).toml $(BUDGETS_BAD)/within.txt \
+	  > $(BUDGETS_BAD)/within.log || { cat $(BUDGETS_BAD)/within.log; echo "port budget check failed within budget"; exit 1; }
+	if $(BUDGET_CHECK) $(BUDGET_CASES)_over_SS.txt $(BUDGET_CASES)_over_FF.txt signoff/$(CHANNEL).toml \
+	  $(BUDGETS_BAD)/over.txt > $(BUDGETS_BAD)/over.log; then echo "port budget check passed rows over budget"; exit 1; fi
+	grep "^FAIL  u_channel3 sample inputs: maximum delay 850.0 ps at in_i\[0\], over" $(BUDGETS_BAD)/over.log
+	grep "^FAIL  u_channel1 scan: minimum delay -150.0 ps at scan_in\[0\], under" $(BUDGETS_BAD)/over.log
+	grep "^FAIL  u_channel4 sample outputs: minimum delay -150.0 ps at out_q\[0\], under" $(BUDGETS_BAD)/over.log
+	if $(BUDGET_CHECK) $(BUDGET_CASES)_SS.txt $(BUDGET_CASES)_unreadable_FF.txt signoff/$(CHANNEL).toml \
+	  $(BUDGETS_BAD)/unreadable.txt > $(BUDGETS_BAD)/unreadable.log; then echo "port budget check passed an unreadable line"; exit 1; fi
+	grep "^FAIL  $(BUDGET_CASES)_unreadable_FF.txt line 44 not read" $(BUDGETS_BAD)/unreadable.log
+	if $(BUDGET_CHECK) $(BUDGET_CASES)_no_copy_SS.txt $(BUDGET_CASES)_FF.txt signoff/$(CHANNEL).toml \
+	  $(BUDGETS_BAD)/no_copy.txt > $(BUDGETS_BAD)/no_copy.log; then echo "port budget check passed a missing copy"; exit 1; fi
+	grep "^FAIL  $(BUDGET_CASES)_no_copy_SS.txt gives no port of u_channel5$$" $(BUDGETS_BAD)/no_copy.log
+	if $(BUDGET_CHECK) $(BUDGET_CASES)_no_group_SS.txt $(BUDGET_CASES)_no_group_FF.txt signoff/$(CHANNEL).toml \
+	  $(BUDGETS_BAD)/no_group.txt > $(BUDGETS_BAD)/no_group.log; then echo "port budget check passed a missing group"; exit 1; fi
+	grep "^FAIL  u_channel0 has no port of group link out$$" $(BUDGETS_BAD)/no_group.log
+	if $(BUDGET_CHECK) $(BUDGET_CASES)_FF.txt $(BUDGET_CASES)_FF.txt signoff/$(CHANNEL).toml \
+	  $(BUDGETS_BAD)/corner.txt > $(BUDGETS_BAD)/corner.log; then echo "port budget check passed a file of the wrong corner"; exit 1; fi
+	grep "^FAIL  $(BUDGET_CASES)_FF.txt is not the max delays of the functional mode at SS" $(BUDGETS_BAD)/corner.log
+	if $(BUDGET_CHECK) $(BUDGET_CASES)_SS.txt $(BUDGETS_BAD)/missing.txt signoff/$(CHANNEL).toml \
+	  $(BUDGETS_BAD)/missing_file.txt > $(BUDGETS_BAD)/missing_file.log; then echo "port budget check passed a missing file"; exit 1; fi
+	grep "^FAIL  cannot read $(BUDGETS_BAD)/missing.txt$$" $(BUDGETS_BAD)/missing_file.log
 
 # READ-BACK
 # Every LEF and Liberty loads in OpenROAD, and the top's LEF holds the south pins in the held order
