@@ -308,11 +308,11 @@ set_propagated_clock [all_clocks]
 estimate_clock_parasitics
 repair_timing -setup -repair_tns 100
 # SCAN INPUT HOLD
-# The partition's port budget takes its scan inputs at least 100 ps after the mean clock arrival, so that the
-# partition carries no hold delay of its own there (about 120 ps at SS on the far partitions' setup in
-# make-signoff-2). The chains into the partitions nearest the west edge are shorter than that at FF, so the
-# last net of each scan-in chain, from its last repeater to the partition pin, is released for hold repair;
-# the repeaters and the rest of the chain stay held.
+# The partition's port budget takes its scan inputs at least 40 ps after the mean clock arrival, and its timing
+# views hold them to that, so that the partition carries no hold delay of its own there (about 120 ps at SS
+# on the far partitions' setup in make-signoff-2). The chains into the partitions nearest the west edge are
+# shorter than that at FF, so the last net of each scan-in chain, from its last repeater to the partition pin,
+# is released for hold repair; the repeaters and the rest of the chain stay held.
 set released 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue

@@ -101,6 +101,8 @@ buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 # 45 um (-175.8 ps at global route into u_channel6). Chain cells and nets are held, so that repair neither
 # removes nor rebuffers them. The repeaters are LVT: with RVT ones, scan_out[15] missed setup by 1.9 ps at
 # the top's sign-off on four repeaters of 36 to 100 ps each (top-probe-3), and LVT takes about 7 ps off each.
+# A scan output's port buffer is a repeater too: the stock BUFx2 took 109 ps into the port's load on
+# scan_out[15] (release-1.0).
 set repeater_cell BUFx16f_ASAP7_75t_L
 set repeater_step [dbu 100.0]
 set array_west [tcl::mathfunc::min {*}[lmap box $column_box { lindex $box 0 }]]
@@ -111,13 +113,17 @@ for {set column 0} {$column < 3} {incr column} {
   set east [$block findInst u_channel[expr {2 * $column + 2}]]
   lappend channels [expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2}]
 }
+# Evenly spaced, no piece longer than 1.1 steps. Stepping from the start left a run shorter than 1.33 steps bare:
+# 123 um of wire from the back row's corner to the port buffer of scan_out[15]. With no slack at all, a run of
+# 300.1 um along the south strip took a fourth repeater and 16 ps more at global route.
 proc line_points {from to step} {
   lassign $from x0 y0
   lassign $to x1 y1
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(0, int(ceil(double($length) / $step - 0.1)) - 1)}]
   set points {}
-  for {set distance $step} {$distance < $length - $step / 3} {set distance [expr {$distance + $step}]} {
-    set fraction [expr {double($distance) / $length}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set fraction [expr {double($index) / ($count + 1)}]
     lappend points [list [expr {round($x0 + $fraction * ($x1 - $x0))}] [expr {round($y0 + $fraction * ($y1 - $y0))}]]
   }
   return $points
@@ -157,7 +163,12 @@ foreach port [concat [get_ports scan_in*] [get_ports scan_out*]] {
     $term disconnect
     $term connect $port_net
     foreach inst $removed { odb::dbInst_destroy $inst }
-    foreach other [lsort -unique $nets] {
+    # In the order found: sorted, the handles went by address, so the freed net ids and every later net's id
+    # changed from run to run, and detailed routing with them
+    set seen {}
+    foreach other $nets {
+      if {$other in $seen} continue
+      lappend seen $other
       if {![llength [$other getITerms]] && ![llength [$other getBTerms]]} { odb::dbNet_destroy $other }
     }
   }
@@ -171,11 +182,12 @@ foreach port [concat [get_ports scan_in*] [get_ports scan_out*]] {
     set partition_term $port_term
     if {[string match scan_out* $name]} {
       set port_location [list [um [[$bterm getBBox] xMax]] [um $port_y]]
-      set port_buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $buffer_cell -net [get_nets -quiet [$port_net getName]] \
+      set port_buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $repeater_cell -net [get_nets -quiet [$port_net getName]] \
         -location $port_location -buffer_name scan_port]]
     }
   } else {
     set port_buffer [$port_term getInst]
+    if {[string match scan_out* $name]} { $port_buffer swapMaster [[ord::get_db] findMaster $repeater_cell] }
     set inner_net [expr {[string match scan_in* $name] ? [[$port_buffer findITerm Y] getNet] : [[$port_buffer findITerm A] getNet]}]
     set partition_term ""
     foreach term [$inner_net getITerms] {
@@ -216,6 +228,7 @@ foreach port [concat [get_ports scan_in*] [get_ports scan_out*]] {
     incr index
   }
   lappend held [$load getNet]
+  if {$port_buffer ne ""} { lappend held $port_buffer }
 }
 puts "Scan wires: $repeaters repeaters"
 
