@@ -126,17 +126,17 @@ check-budgets-bad:
 	if $(BUDGET_CHECK) $(BUDGET_CASES)_over_SS.txt $(BUDGET_CASES)_over_FF.txt signoff/$(CHANNEL).toml \
 	  $(BUDGETS_BAD)/over.txt > $(BUDGETS_BAD)/over.log; then echo "port budget check passed rows over budget"; exit 1; fi
 	grep "^FAIL  u_channel3 sample inputs: maximum delay 850.0 ps at in_i\[0\], over" $(BUDGETS_BAD)/over.log
-	grep "^FAIL  u_channel1 scan: minimum delay -150.0 ps at scan_in\[0\], under" $(BUDGETS_BAD)/over.log
+	grep "^FAIL  u_channel1 scan inputs: minimum delay -150.0 ps at scan_in\[0\], under" $(BUDGETS_BAD)/over.log
 	grep "^FAIL  u_channel4 sample outputs: minimum delay -150.0 ps at out_q\[0\], under" $(BUDGETS_BAD)/over.log
 	if $(BUDGET_CHECK) $(BUDGET_CASES)_SS.txt $(BUDGET_CASES)_unreadable_FF.txt signoff/$(CHANNEL).toml \
 	  $(BUDGETS_BAD)/unreadable.txt > $(BUDGETS_BAD)/unreadable.log; then echo "port budget check passed an unreadable line"; exit 1; fi
-	grep "^FAIL  $(BUDGET_CASES)_unreadable_FF.txt line 44 not read" $(BUDGETS_BAD)/unreadable.log
+	grep "^FAIL  $(BUDGET_CASES)_unreadable_FF.txt line 50 not read" $(BUDGETS_BAD)/unreadable.log
 	if $(BUDGET_CHECK) $(BUDGET_CASES)_no_copy_SS.txt $(BUDGET_CASES)_FF.txt signoff/$(CHANNEL).toml \
 	  $(BUDGETS_BAD)/no_copy.txt > $(BUDGETS_BAD)/no_copy.log; then echo "port budget check passed a missing copy"; exit 1; fi
 	grep "^FAIL  $(BUDGET_CASES)_no_copy_SS.txt gives no port of u_channel5$$" $(BUDGETS_BAD)/no_copy.log
 	if $(BUDGET_CHECK) $(BUDGET_CASES)_no_group_SS.txt $(BUDGET_CASES)_no_group_FF.txt signoff/$(CHANNEL).toml \
 	  $(BUDGETS_BAD)/no_group.txt > $(BUDGETS_BAD)/no_group.log; then echo "port budget check passed a missing group"; exit 1; fi
-	grep "^FAIL  u_channel0 has no port of group link out$$" $(BUDGETS_BAD)/no_group.log
+	grep "^FAIL  u_channel0 has no port of group link outputs$$" $(BUDGETS_BAD)/no_group.log
 	if $(BUDGET_CHECK) $(BUDGET_CASES)_FF.txt $(BUDGET_CASES)_FF.txt signoff/$(CHANNEL).toml \
 	  $(BUDGETS_BAD)/corner.txt > $(BUDGETS_BAD)/corner.log; then echo "port budget check passed a file of the wrong corner"; exit 1; fi
 	grep "^FAIL  $(BUDGET_CASES)_FF.txt is not the max delays of the functional mode at SS" $(BUDGETS_BAD)/corner.log

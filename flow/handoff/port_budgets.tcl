@@ -50,10 +50,15 @@ set out [list "Port budgets of the partition copies, from the flat timing runs o
 set groups {
   "sample inputs"  {in_i in_q in_valid in_page}
   "sample outputs" {out_i out_q out_valid}
-  "control"        {rst_n chan_enable chan_id scan_enable write_dropped}
-  "scan"           {scan_in scan_out}
-  "link in"        {link_in}
-  "link out"       {link_out}
+  "reset"          {rst_n}
+  "channel enable" {chan_enable}
+  "channel number" {chan_id}
+  "scan enable"    {scan_enable}
+  "dropped write"  {write_dropped}
+  "scan inputs"    {scan_in}
+  "scan outputs"   {scan_out}
+  "link inputs"    {link_in}
+  "link outputs"   {link_out}
 }
 set clock_ports {clk}
 set copies [lmap n {0 1 2 3 4 5 6 7} { string cat u_channel $n }]
