@@ -1,12 +1,13 @@
 # CONTINUOUS INTEGRATION
 # Function checks of both levels, the partition through global placement with its early sign-off,
-# the top's synthesized netlist with its early sign-off, and the floorplan check with its bad case.
+# the top's synthesized netlist with its early sign-off, the floorplan check with its bad case, and the port
+# budget check on its test inputs.
 CI := $(BUILD_ROOT)/ci
 SIGNOFF_CORES ?= 3
 
 .PHONY: ci ci-function-top ci-function-channel ci-channel-early ci-top-early ci-floorplan ci-floorplan-bad
 
-ci: ci-function-top ci-function-channel ci-channel-early ci-top-early ci-floorplan ci-floorplan-bad
+ci: ci-function-top ci-function-channel ci-channel-early ci-top-early ci-floorplan ci-floorplan-bad check-budgets-bad
 	@echo "CI PASS"
 
 ci-function-top:

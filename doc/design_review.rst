@@ -6,7 +6,9 @@ by working concrete cases through it and recomputing its budgets.
 Each finding below has its failing case, its severity, the fix now in
 the specification or the reason for none, and the run that covers it.
 DR-10 to DR-12 were found later, in the specification's reset and
-datapath rules.
+datapath rules, and DR-13 to DR-21 in a review of the partition port
+budgets of release 1.1, which read only the specification and the
+budgets, and measured release-1.0's databases and a probe of the top.
 Bench runs are those of the top-level testbench, and partition bench
 runs those of the partition's own bench at its pins.
 Every bench run named below passes.
@@ -151,3 +153,89 @@ setup, by up to 43.2 ps, behind an unbuffered top wire into a partition.
        (the interface specification, section Resets).
      - bench run ``reset_stations``, which trips several channels under
        valid traffic, pulses ``rst_n`` and checks the pins at every edge
+   * - DR-13
+     - The scan inputs' minimum of 100 ps after the mean arrival was never
+       delivered: the top's hold repair padded the chains only to the
+       partition's own need, and the chain into ``u_channel1`` came
+       4.2 ps after the mean at FF in release-1.0. Padding to 100 ps
+       would cost 2.5 times as much at SS and put every near chain over
+       its maximum, then 615 ps.
+     - high
+     - The minimum is 40 ps, what the partition needs (its hold slack
+       was 77.1 ps at 100 ps) with 17 ps to spare, and the partition's
+       timing views raise each input's hold arc to its minimum budget,
+       so that the top's hold repair and sign-off hold every copy to it
+       (the specification, section Partition port budgets).
+     - budget check of release-1.1 (minimum side at FF), top sign-off
+       and flat timing of release-1.1
+   * - DR-14
+     - The scan outputs' repeater cell at the port won back 10 ps of the
+       expected 80: the step to the port is mostly the 123-um wire from
+       the back row's corner, which had no repeater.
+     - medium
+     - Repeaters stand evenly along each chain, none more than 100 um
+       apart, and the scan outputs' budget is split on the flat figure
+       (the specification, section Partition port budgets).
+     - budget check of release-1.1 (maximum side at SS)
+   * - DR-15
+     - The top saw about 384 ps of room on ``chan_enable`` in the
+       partition's view against a 350-ps budget, and its repair re-spent
+       the room that an earlier clock gave (a gate went from SLVT to RVT
+       in the first probe).
+     - medium
+     - The partition's timing views raise each input's setup arc to what
+       its maximum budget leaves the partition, so the top's repair and
+       sign-off work to the budget.
+     - top sign-off and budget check of release-1.1
+   * - DR-16
+     - The inputs' minimum of 0 was not what the top delivered once its
+       registers moved earlier: 113 of 280 sample inputs and four copies'
+       resets came before the mean at FF in the projection.
+     - medium
+     - The earlier clock was dropped (DR-18), and the views' hold arcs
+       hold the top to each minimum.
+     - budget check of release-1.1 (minimum side at FF)
+   * - DR-17
+     - The partition's own timing counts its outputs from a register on
+       its own tree and leaves out the H-tree's on-chip variation, which
+       flat timing puts on the partition's side: 30 to 39 ps more on every
+       output group, so two 15-ps margins did not add up.
+     - medium
+     - Output splits take the partition's figure from flat timing
+       (the specification, section Partition port budgets).
+     - flat timing and budget check of release-1.1
+   * - DR-18
+     - The stated reason for moving the top's registers was wrong: flat
+       timing of release-1.0 had the top's stations about 5 ps after the
+       copies' mean at SS, not 36 ps, and the move would have left them
+       20 ps early at SS and 32 ps at FF.
+     - medium
+     - The partitions' insertion is counted as before, and the
+       specification gives the measured balance.
+     - flat clock tree check of release-1.1
+   * - DR-19
+     - The sign-off entry ``chan_*`` came before ``chan_enable``, so if
+       the first matching entry binds, the tighter one binds nothing.
+     - medium
+     - The entries are ``chan_enable`` and ``chan_id``, which do not
+       overlap.
+     - partition sign-off of release-1.1 (constraint checks)
+   * - DR-20
+     - ``scan_enable`` is held constant in both modes, so the switch
+       between shift and capture is never timed, and the back row's
+       ``scan_enable`` pins read 344 to 671 ps of slew at the clock tree
+       stage's estimate.
+     - low
+     - None in this release. Sign-off's slew check holds the routed
+       pins to the library limit; a timed check of the switch is listed
+       as open in the README.
+     - top sign-off of release-1.1 (slew)
+   * - DR-21
+     - The link hops and the back row were tried for a miss: the hop from
+       2 to 4 at its worst, both partitions at their full allowance, the
+       back row's slews and hold at FF.
+     - none
+     - The longest hop totals 752 ps against 789.8 even with both
+       partitions at their allowance, its FF hold is at least 83.1 ps,
+       and the back row's inputs stay under their 150-ps slew limit.
+     - flat timing of release-1.1

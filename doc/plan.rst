@@ -749,49 +749,170 @@ Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Budgets count from the mean clock arrival at the partition's own registers.
-Every partition port is registered on both sides, so a budget is the part
-of the 813.8-ps period left to the top for its wires, repeaters and the
-clock skew between the two ends.
+Every partition port is registered on both sides, so the 789.8 ps of the
+period left after the setup uncertainty is split between the top (its
+wires, repeaters and logic, and the skew between its registers and the
+copy's mean) and the partition (its path from the pin to the first
+register or from the last one).
+One master is placed eight times, so each group's budget is set by its
+worst copy.
+We derive each split from two measured figures, both at SS in the
+functional mode of release-1.0:
+
+- the top's part at its worst copy, from flat timing (the port budget
+  report of ``make signoff``);
+- the partition's own use: for an input, 789.8 ps less the budget less the
+  slack of the worst path from the group's pins in the partition's
+  sign-off timing; for an output, the latest arrival at the partition's
+  driver after the copy's mean in flat timing.
+
+An output is read flat because the partition's own timing counts it from
+a register on its own tree, and so leaves out the on-chip variation of
+the top's H-tree ahead of the partition's clock pin, which flat timing
+puts on the partition's side: 30 to 39 ps more than its sign-off figure
+on every output group.
+On the inputs the two readings agree within 7 ps.
+
+Each side keeps at least 15 ps beyond its measured figure where the two
+figures leave room for it (40 ps or more between them).
+On the top's side that covers the 14.0 ps by which the worst
+``chan_enable`` moved between release-1.0 and a rebuild of the same
+commit (347.8 to 361.8 ps), and the short wire inside the copy that the
+report counts with the top.
+On the partition's side it covers the partition's repair under the new
+split, since at the old budgets its repair had no reason to work on these
+paths.
+A split that leaves the partition less than its measured use is a fault.
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
-     - outside end
-     - input delay
-     - output delay
-     - left inside the partition
-   * - ``in_i``, ``in_q``, ``in_valid``, ``in_page``, ``chan_enable``, ``rst_n``
-     - top station and control registers
+   * - group
+     - ports
+     - top, worst copy
+     - partition
+     - budget, max
+     - budget, min
+   * - sample inputs
+     - ``in_i``, ``in_q``, ``in_valid``, ``in_page``
+     - 401.8 ps (``u_channel5``)
+     - 278.8 ps
+     - 430 ps
+     - 0
+   * - sample outputs
+     - ``out_i``, ``out_q``, ``out_valid``
+     - 293.8 ps (``u_channel7``)
+     - 170.0 ps
+     - 370 ps
+     - 0
+   * - reset
+     - ``rst_n``
+     - 308.1 ps (``u_channel1``)
+     - 424.0 ps
+     - 340 ps
+     - 0
+   * - channel enable
+     - ``chan_enable``
+     - 361.8 ps (``u_channel3``, rebuild)
+     - 405.6 ps
+     - 375 ps
+     - 0
+   * - channel number
+     - ``chan_id``
+     - tied in the top
+     - 421.4 ps
      - 350 ps
-     -
-     - 440 ps after uncertainty
-   * - ``out_i``, ``out_q``, ``out_valid``, ``write_dropped``
-     - top station registers
-     -
-     - 350 ps
-     - 440 ps after uncertainty
-   * - ``link_in``, ``link_out``
-     - link hop register of the neighbouring partition
+     - 0
+   * - dropped write
+     - ``write_dropped``
+     - 478.6 ps (``u_channel6``)
+     - 229.9 ps
+     - 520 ps
+     - 0
+   * - scan inputs
+     - ``scan_in``
+     - 599.9 ps (``u_channel6``)
+     - 151.8 ps
+     - 630 ps
+     - 40 ps
+   * - scan outputs
+     - ``scan_out``
+     - 562.5 ps (``u_channel7``)
+     - 205.1 ps
+     - 575 ps
+     - 0
+   * - link inputs
+     - ``link_in``
+     - 337.3 ps (``u_channel6``)
+     - 266.5 ps
      - 500 ps
+     - 0
+   * - link outputs
+     - ``link_out``
+     - 406.6 ps (``u_channel2``)
+     - 251.0 ps
      - 500 ps
-     - 290 ps each side
-   * - ``scan_in``
-     - top scan port, through its repeater chain
-     - 350 ps, at least 100 ps
-     -
-     - 440 ps after uncertainty
-   * - ``scan_out``
-     - top scan port, through its repeater chain
-     -
-     - 350 ps
-     - 440 ps after uncertainty
+     - 0
 
-A link hop crosses a channel and, between columns 1 and 2, two partition
-widths, and its two ends hang on different H-tree branches, so it gets the
-longer outside share.
-The partition needs little of its share: each of these ports meets a
-register, a clock gate or a short buffer tree inside.
+The partition's use of the controls is large because their first
+register is the clock gate of the datapath, which sits near the root of
+the partition's tree, about 220 ps ahead of the mean, and whose enable
+takes 74 ps of setup.
+A link hop's top part holds the other partition's own use, so the hop's
+top share proper is what is left of 789.8 ps after both partitions' use:
+210 ps at the budgets above, of which the longest hop (2 to 4) took
+142.5 ps in release-1.0.
+
+The partition's timing views hold the top to the input budgets in its own
+sign-off (see the first item below),
+which reads the top's part about 16 ps worse than the budget report does,
+since it puts the on-chip variation of the top's clock paths at both ends
+on the path (measured on release-1.0: ``scan_in[1]`` of ``u_channel6``
+read -0.8 ps against views at a 615-ps budget, where the report left it
+15.1 ps).
+Where the two figures leave less than 40 ps, the spare is split with the
+larger share on the top's side:
+
+- ``chan_enable`` (361.8 + 405.6 = 767.4 ps): 13.2 ps for the top,
+  9.2 ps for the partition;
+- ``scan_in`` (599.9 + 151.8 = 751.7 ps): 30.1 ps for the top, whose
+  chains are held and cannot be repaired, and 8.0 ps for the partition;
+- ``scan_out`` (562.5 + 205.1 = 767.6 ps): 12.5 ps for the top and
+  9.7 ps for the partition.
+
+The partition's own repair and sign-off hold its side to those budgets.
+The top is changed so that its margin does not rest on the measured
+figure alone:
+
+- The partition's timing views carry the input budgets.
+  Each input's setup arc is raised to what its maximum input delay leaves
+  the partition, and its hold arc to its minimum input delay, both after
+  the views' own mean arrival, so that the top's repair and sign-off hold
+  every copy to the budgets.
+  At the old views the top saw about 384 ps of room on ``chan_enable``
+  against the 350-ps budget, and its repair re-spent the room that the
+  earlier clock had given (a gate on the path went from SLVT to RVT in
+  the first probe).
+  The outputs keep their own delays, since one table serves the late and
+  the early arrival, and raising it would hide hold misses behind them.
+- The scan-out chains from the back row ran 123 um down the west strip
+  from the row's corner to the port buffer without a repeater, because
+  the chain's repeaters were stepped from the start and a run shorter
+  than 1.33 steps got none.
+  Repeaters now stand evenly, no piece longer than 110 um, and the port
+  buffer of each scan output is a repeater cell (the stock BUFx2 took
+  109 ps into the port's load on ``scan_out[15]``).
+
+Moving the top's registers earlier was tried and dropped.
+Counting the partitions' insertion from their clock pin, without the port
+driver that their own timing puts ahead of it, moved the top's registers
+25 ps earlier at SS and 14 ps at FF, but flat timing of release-1.0 had
+the top's stations only about 5 ps after the copies' mean at SS and 18 ps
+ahead of it at FF.
+The driver's delay in the insertion report makes up for the tree
+stage's estimate of the taps, which lies above the extracted wires by
+about as much, so the top would have ended about 20 ps early at SS and
+32 ps at FF.
 
 Every input may change from the mean clock arrival on (a minimum input
 delay of 0), except the scan inputs.
@@ -799,16 +920,23 @@ With a minimum of 0 the partition put about 120 ps (at SS) of hold
 buffers behind each scan input, and the chains into the far partitions,
 which start from the top's 325-ps port budget on the west edge, missed
 setup by 45.9 ps at sign-off (make-signoff-2).
-At FF those chains delivered their scan inputs 115 to 150 ps after the
-partition's hold requirement, and the shortest chain, into
-``u_channel1``, 33 ps after it (the same build).
-So the partition takes its scan inputs at least 100 ps after the mean
-clock arrival, in both modes, and carries no hold delay of its own there;
-the top's hold repair pads the chains into the near partitions, whose
-setup has 50 to 150 ps to spare, on the last net of each chain, and
-sign-off at the top and flat timing check the hold of every copy.
-The figures are those of the partition's sign-off configuration and are
-checked again once the top's clock tree exists.
+So the partition takes its scan inputs at least 40 ps after the mean
+clock arrival, in both modes, and carries no hold delay of its own there.
+Its own hold slack behind them is then 37 ps at FF (77.1 ps at the
+earlier minimum of 100 ps, in the partition's sign-off of release-1.0).
+The earlier minimum of 100 ps was never held by the top: in release-1.0
+the chain into ``u_channel1`` delivered its scan input 6.5 ps after the
+mean at FF, since the top's hold repair padded the chains only to the
+partition's own need.
+
+The views' hold arcs (above) hold the top to these minimums, and the
+budget report checks them again in flat timing at FF.
+In release-1.0 the front row's sample inputs came 1.0 ps after the mean
+at FF and the reset 5.2 ps after it, so the top's hold repair now pads
+them by up to about 10 ps, its own hold uncertainty.
+The chains into the near partitions get up to about 45 ps more at FF on
+their last net (about 110 ps at SS), within the setup room that those
+chains have (their top part was 446 to 500 ps at SS, against 630).
 
 The partition's own timing takes every input behind the port driver
 (16 ps at SS).

@@ -31,106 +31,146 @@ stage = "layout"
 reason = "the scan chains are stitched by location after placement, so the RTL leaves scan_in unread and ties scan_out low"
 
 # PORT BUDGETS
-# Counted from the mean clock arrival at the partition's registers. A write-link hop keeps 290 ps inside each
-# partition and 210 ps for the top's wires and the skew between H-tree branches.
-# The scan inputs come from the top's repeater chains at least 100 ps after the mean clock arrival, so that the
-# partition carries no hold delay behind them (specification, section Partition port budgets); every other
-# input may change from the mean arrival on. The later entries can only tighten the first, so it carries the
-# scan inputs' minimum and the others take theirs back to 0.
+# Counted from the mean clock arrival at the partition's registers, each group's split derived in the
+# specification (section Partition port budgets) from the top's worst copy and the partition's own use.
+# The scan inputs come from the top's repeater chains at least 40 ps after the mean clock arrival, so that the
+# partition carries no hold delay behind them; every other input may change from the mean arrival on. The
+# later entries can only tighten the first, so it carries the scan inputs' minimum and the others take theirs
+# back to 0.
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.100, 0.350]
-output_ns = [0.0, 0.350]
+input_ns = [0.100, 0.300]
+output_ns = [0.000, 0.300]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-[[timing.port]]
-name = "link_*"
-modes = ["func"]
-input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.500]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-# Sample buses, valids, pages and controls, to and from the top's station registers
 [[timing.port]]
 name = "in_*"
 modes = ["func"]
-input_ns = [0.0, 0.350]
-output_ns = [0.0, 0.350]
+input_ns = [0.000, 0.430]
+output_ns = [0.000, 0.430]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "out_*"
+modes = ["func"]
+input_ns = [0.000, 0.370]
+output_ns = [0.000, 0.370]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.350]
-output_ns = [0.0, 0.350]
+input_ns = [0.000, 0.340]
+output_ns = [0.000, 0.340]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
-name = "chan_*"
+name = "chan_enable"
 modes = ["func"]
-input_ns = [0.0, 0.350]
-output_ns = [0.0, 0.350]
+input_ns = [0.000, 0.375]
+output_ns = [0.000, 0.375]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "chan_id*"
+modes = ["func"]
+input_ns = [0.000, 0.350]
+output_ns = [0.000, 0.350]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "write_dropped"
+modes = ["func"]
+input_ns = [0.000, 0.520]
+output_ns = [0.000, 0.520]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "scan_enable"
 modes = ["func"]
-input_ns = [0.0, 0.350]
-output_ns = [0.0, 0.350]
+input_ns = [0.000, 0.350]
+output_ns = [0.000, 0.350]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.040, 0.630]
+output_ns = [0.000, 0.630]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+input_ns = [0.000, 0.575]
+output_ns = [0.000, 0.575]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "link_*"
+modes = ["func"]
+input_ns = [0.000, 0.500]
+output_ns = [0.000, 0.500]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.100, 2.0]
-output_ns = [0.0, 2.0]
+input_ns = [0.100, 2.000]
+output_ns = [0.000, 2.000]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "in_*"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+input_ns = [0.000, 2.000]
+output_ns = [0.000, 2.000]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "rst_n"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+input_ns = [0.000, 2.000]
+output_ns = [0.000, 2.000]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "chan_*"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+input_ns = [0.000, 2.000]
+output_ns = [0.000, 2.000]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "link_*"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+input_ns = [0.000, 2.000]
+output_ns = [0.000, 2.000]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "scan_enable"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+input_ns = [0.000, 2.000]
+output_ns = [0.000, 2.000]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

@@ -77,6 +77,28 @@ set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 write_timing_model -library_name $::env(DESIGN)_$view -cell_name $::env(DESIGN) $output
 
+# INPUT BUDGETS
+# The model's arcs give what the partition needs, which is less than its budgets leave it, so a top timed
+# against the model could take more than its share. Each input's setup arc is raised to what the maximum input
+# delay leaves, and its hold arc to the minimum input delay, both after the mean clock arrival at the
+# registers and counted here from the clock pin, so that the top's repair and sign-off hold every copy to the
+# budgets. The outputs keep their own delays: one table serves the late and the early arrival, and raising it
+# would hide hold misses behind them.
+set mean_arrival [mean_clock_arrival clk]
+set period [get_property [get_clocks clk] period]
+if {![regexp -line {^set_clock_uncertainty -setup ([0-9.]+) } [join $sdc_text "\n"] -> setup_uncertainty]} {
+  error "$::env(SDC_FILE) sets no setup uncertainty"
+}
+set input_floors {}
+foreach line $sdc_text {
+  if {![regexp {^set_input_delay \{\*\}\$\w+ -(min|max) ([-0-9.]+) (.+)$} $line -> side delay ports]} continue
+  set floor [expr {$side eq "min" ? $mean_arrival + $delay : $period - $setup_uncertainty - $mean_arrival - $delay}]
+  foreach port [uplevel #0 [list subst $ports]] {
+    dict set input_floors [get_full_name $port] [dict get {min hold_rising max setup_rising} $side] $floor
+  }
+}
+if {![dict size $input_floors]} { error "$::env(SDC_FILE) sets no input delay" }
+
 # INPUT SLEW LIMIT
 set file [open $output]
 set lines [split [read $file] "\n"]
@@ -102,7 +124,34 @@ foreach line $lines {
 dict for {patterns edge} $input_edges {
   if {![dict exists $limited $edge]} { error "no input pin of $patterns found in $output" }
 }
+
+set lines $out
+set out {}
+set pin ""
+set floors {}
+set type ""
+set raised {}
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} {
+    set floors [expr {[dict exists $input_floors $pin] ? [dict get $input_floors $pin] : {}}]
+    set type ""
+  } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
+  } elseif {[dict exists $floors $type] && [regexp {^(\s*values\(")([^"]+)("\).*)$} $line -> head values tail]} {
+    set floor [dict get $floors $type]
+    set values [lmap value [split $values ","] { format %.5f [expr {max([string trim $value], $floor)}] }]
+    set line "$head[join $values ,]$tail"
+    dict set raised $pin $type 1
+  }
+  lappend out $line
+}
+dict for {port types} $input_floors {
+  foreach type [dict keys $types] {
+    if {![dict exists $raised $port $type]} { error "$output has no $type arc at $port for its budget" }
+  }
+}
 set file [open $output w]
 puts -nonewline $file [join $out "\n"]
 close $file
 puts "Slew limits on the inputs (ps, pins): $limited"
+puts [format "Setup and hold arcs at %d inputs raised to their budgets, mean arrival %.1f ps after the clock pin" \
+  [dict size $raised] $mean_arrival]

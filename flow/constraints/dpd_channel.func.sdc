@@ -26,32 +26,36 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # SAMPLE INTERFACE
-# From and to the top's station registers on the south strip
+# From and to the top's station registers on the south strip. Each group's split is derived in the
+# specification, section Partition port budgets.
 set sample_inputs [get_ports {in_i[*] in_q[*] in_valid in_page[*]}]
 set sample_outputs [get_ports {out_i[*] out_q[*] out_valid}]
-set_input_delay {*}$outside -max 350 $sample_inputs
+set_input_delay {*}$outside -max 430 $sample_inputs
 set_input_delay {*}$outside -min 0 $sample_inputs
-set_output_delay {*}$outside -max 350 $sample_outputs
+set_output_delay {*}$outside -max 370 $sample_outputs
 set_output_delay {*}$outside -min 0 $sample_outputs
 
 # CONTROL
-set control_inputs [get_ports {rst_n chan_enable chan_id[*]}]
-set_input_delay {*}$outside -max 350 $control_inputs
-set_input_delay {*}$outside -min 0 $control_inputs
-set_output_delay {*}$outside -max 350 [get_ports write_dropped]
+set_input_delay {*}$outside -max 340 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -max 375 [get_ports chan_enable]
+set_input_delay {*}$outside -min 0 [get_ports chan_enable]
+set_input_delay {*}$outside -max 350 [get_ports {chan_id[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {chan_id[*]}]
+set_output_delay {*}$outside -max 520 [get_ports write_dropped]
 set_output_delay {*}$outside -min 0 [get_ports write_dropped]
 
 # WRITE LINK
-# One hop from this copy's link register to the next copy's: each partition keeps 290 ps, the top 210 ps
+# One hop from this copy's link register to the next copy's
 set_input_delay {*}$outside -max 500 [get_ports {link_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {link_in[*]}]
 set_output_delay {*}$outside -max 500 [get_ports {link_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {link_out[*]}]
 
 # SCAN
-# The top's repeater chains deliver the scan inputs at least 100 ps after the mean clock arrival, so the partition
-# carries no hold delay behind them (specification, section Partition port budgets)
-set_input_delay {*}$outside -max 350 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 100 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 350 [get_ports {scan_out[*]}]
+# The top's repeater chains deliver the scan inputs at least 40 ps after the mean clock arrival, so the partition
+# carries no hold delay behind them
+set_input_delay {*}$outside -max 630 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 40 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 575 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -26,10 +26,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # SCAN
-# The top's repeater chains deliver the scan inputs at least 100 ps after the mean clock arrival, so the partition
+# The top's repeater chains deliver the scan inputs at least 40 ps after the mean clock arrival, so the partition
 # carries no hold delay behind them (specification, section Partition port budgets)
 set_input_delay {*}$outside -max 2000 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 100 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 40 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 2000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
