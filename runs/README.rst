@@ -362,3 +362,21 @@ so every figure that passes through them is an estimate.
      - 0
      - 0 router violations; SIGNOFF PASS at both levels, DRC and LVS included; every own check passes
      - partition 5,334.9 um2 of cells, top 2,283.3 um2, hold buffers 3.42% / 5.50%
+   * - `top-rebuild-1 <top-rebuild-1.rst>`_
+     - dpd_top
+     - release-1.0's top stages rebuilt from its own databases and compared stage by stage; placement twice after the fix
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - first differing database: 5_place (net order); first differing layout: 8_route; detailed route from the same database repeats exactly
+   * - `budget-probe-1 <budget-probe-1.rst>`_
+     - dpd_top
+     - three scratch tops to global route on release-1.0's partition: an earlier clock (dropped), budgets in the views with the scan chain changes, and a baseline
+     - -55.7 at global route with budgets in the views (scan_in into u_channel6)
+     - -241.8
+     - +4.7 FF
+     - not read
+     - not run
+     - top 2,306.6 um2, hold buffers 5.76% (baseline 5.50%)
