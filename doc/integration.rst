@@ -307,6 +307,14 @@ without their port drivers.
   control input, and carry it as each input's ``max_transition`` (the
   specification, section Partition port budgets).
   The top's repair and sign-off keep every partition pin within them.
+- Each input's setup and hold values are raised to its port budget: the
+  setup value to what the maximum input delay leaves the partition, and
+  the hold value to the minimum input delay, both after the view's own
+  mean clock arrival at the partition's flip-flops.
+  A top timed against the views then keeps every copy's inputs within
+  the budgets, where the partition's own arcs would have allowed more.
+  The outputs keep their own clock-to-output arcs, so their budgets are
+  checked in flat timing only (``port_budgets.txt``).
 - ``write_timing_model`` writes one clock-to-output arc per output, from
   late arrivals only, and one setup and one hold value per input.
   Paths that start at a partition output therefore start later in the
