@@ -340,8 +340,12 @@ Status
 Release 1.0 (commit 8591f91) is signed off: ``make signoff`` from a
 clean checkout gave SIGNOFF PASS for both levels and passed every own
 check, and ``signoff run --release`` passed on both levels (run record
-release-1.0). Every figure in the hand-off comes from that build, and the
-sign-off pending list is empty.
+release-1.0). Its hand-off is the one to integrate.
+The head, with the budgets of release 1.1 in its partition views and the
+stand-alone hand-off SDC, is not signed off: its release run (run record
+release-1.1) missed setup inside the partition by 15.3 ps and hold at the
+top by 10.8 ps against the views' budget arcs, and one port budget row is
+over by 3.1 ps. A hand-off written from that build carries those misses.
 The figures that pass through the register files rest on their
 typical-only view and are estimates, and the south-edge pin order awaits
 the front-end owner's acceptance.

@@ -380,3 +380,12 @@ so every figure that passes through them is an estimate.
      - not read
      - not run
      - top 2,306.6 um2, hold buffers 5.76% (baseline 5.50%)
+   * - `release-1.1 <release-1.1.rst>`_
+     - dpd_channel, dpd_top
+     - ``make signoff`` at d318515 in a fresh clone, every stage built by that commit's flow; ``signoff run --release`` not run
+     - partition -15.3, top +12.8 at sign-off; flat -11.0 inside each partition
+     - -0.093 partition (10 endpoints)
+     - +3.1 FF partition, -10.8 FF top against the views' budget arcs; flat +3.1
+     - 0
+     - 0 router violations; SIGNOFF FAIL at both levels (partition slack; top slack and levels), DRC and LVS pass; budget check 1 of 88 rows over
+     - partition 5,320.1 um2 of cells, top 2,313.8 um2, hold buffers 3.49% / 6.14%

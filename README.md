@@ -11,19 +11,34 @@ The top level `dpd_top` holds eight copies of the hardened partition
 on its own clock, the coefficient write link, the page-swap sequencer, the
 peak monitors with PA mute, and the pipeline stations on the south edge.
 
-<img src="runs/images/release-1.0.png" width="360" alt="dpd_top after routing, release 1.0">
+<img src="runs/images/release-1.1.png" width="360" alt="dpd_top after routing, release-1.1 run">
 
 **Release 1.0 is commit 8591f91, and it is signed off.**
-`make signoff` in a clean clone with an empty build folder, every stage
-built by the flow of that commit, gave SIGNOFF PASS for `dpd_channel` and
-for `dpd_top`, and every own check passed; `signoff run --release` then
-passed on both levels (`runs/release-1.0.rst`, which also says how the
-clone was brought to that commit while the run went on).
-The figures that pass through the register files rest on their
-typical-only view (timing with a 10% derate, power scaled to 2 mW each), so
-they are estimates.
-The south-edge pin order has been unchanged since commit 018663d ("Add the
-flow through placement at both levels, the constraints and CI"); its
+`make signoff` in a clean clone with an empty build folder gave SIGNOFF
+PASS for `dpd_channel` and for `dpd_top`, every own check passed, and
+`signoff run --release` passed on both levels (`runs/release-1.0.rst`).
+
+**The head is not signed off.** Release 1.1 splits the partition port
+budgets again from measured figures, puts them into the partition's
+timing views, writes a hand-off SDC that stands alone, and makes the
+top rebuild the same. Its release run, `make signoff` at commit d318515
+in a fresh clone (`runs/release-1.1.rst`), failed:
+
+- `SIGNOFF FAIL dpd_channel`: setup -15.3 ps inside the partition, from
+  the page register to the region comparators, whose fanout tree came
+  out a level deeper under the new budgets.
+- `SIGNOFF FAIL dpd_top`: hold -10.8 ps at FF against the views' hold
+  arcs, which now carry the minimum budgets (flat hold is met), and the
+  partition's failing run.
+- Own checks: flat timing -11.0 ps inside every copy (the partition's
+  miss), and the budget check with one row of 88 over (`u_channel7`'s
+  scan outputs, 578.1 ps of 575). Every other own check passed.
+
+`signoff run --release` was not run on it. The figures that pass through
+the register files rest on their typical-only view (timing with a 10%
+derate, power scaled to 2 mW each), so they are estimates.
+The south-edge pin order has been unchanged since commit 018663d ("Add
+the flow through placement at both levels, the constraints and CI"); its
 acceptance by the front-end tile's owner is outstanding.
 The RTL is frozen (see the specification, section RTL freeze), with two
 later changes: a flip-flop of its own for every partition's reset and page
@@ -31,58 +46,64 @@ pins, and the output stations cleared with the trip in reset.
 
 ## Targets
 
-Measured in release-1.0, the `make signoff` run of release 1.0 (commit
-8591f91), unless the run column names another.
-Sign-off and flat figures are on extracted wires.
+Measured in release-1.1, the `make signoff` run at commit d318515, unless
+the run column names another. Sign-off and flat figures are on extracted
+wires. Release 1.0's own figures are in `runs/release-1.0.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| latency, pin to pin, equal on every channel | at most 26 cycles | 20 cycles | release-1.0: bench `workload`, `make check-latency` |
-| throughput | 1 sample a cycle a channel | 1.0 | release-1.0: bench `workload` |
-| RTL coverage | 90% of lines and branches | top 100% of 448 lines and 169 branches, one guard excluded with its reason (2 points); partition 100% of 165 lines and 35 branches with its own bench, no exclusion | release-1.0 |
-| mutants caught | 85% overall, 70% in control (the sign-off's bars) | top 29 of 30, 20 of 20 in control; partition 30 of 30, 20 of 20 (second draw: top 28 and 18, partition 30 and 20, function-1) | release-1.0, function-1 |
-| setup at SS, flat | slack 0 | met: +10.7 ps inside each partition, +20.0 ps into the register files, +40.9 ps station to partition, +51.2 ps top outputs, +66.7 ps inside the top, +67.4 ps top inputs, +99.8 ps partition to station, +201.6 ps and more on the link hops; shift mode +339.2 ps | release-1.0, `make flat-timing` |
-| hold at SS and FF, flat | slack 0 | met: +10.7 ps at SS; at FF +3.1 ps inside each partition, +7.0 ps in the top, +9.2 ps into the register files, +12.2 ps from the top inputs, +23.8 ps station to partition | release-1.0, `make flat-timing` |
-| partition setup / hold, sign-off | slack 0 | +10.7 ps / +3.1 ps | release-1.0 |
-| top setup / hold, sign-off on the partition's views | slack 0 | +39.2 ps / +6.6 ps | release-1.0 |
-| H-tree tap spread | 15 ps at SS and FF | 1.6 ps at SS, 1.3 ps at FF | release-1.0, `make check-htree` |
-| insertion / skew, flat | 590 ps / 100 ps | 476.5 / 62.2 ps at SS, 307.7 / 54.0 ps at FF | release-1.0, `make check-clock-tree` |
-| hold buffers | under 8% of cell area | partition 3.42%, top 5.50% | release-1.0, `make check-cells` |
-| SLVT share | at most 35% | partition 18.39%, top 7.94% | release-1.0, `make check-cells` |
-| static IR drop | 2% top, 1% partition | partition 0.644% (4.51 mV, VSS); top 1.24% (8.68 mV, VDD), each partition counted with its own run | release-1.0 |
-| power at the workload, TT | | partition 14.15 mW, 5.70 mW of it in the four register files; top 120.71 mW | release-1.0 |
-| partition outline, frozen | 52% utilization | 87.048 x 129.600 um, 51.67% at floorplan, 56.26% routed | release-1.0, `make check-floorplan-final` |
-| die outline, frozen | 1.25:1 | 391.176 x 314.280 um (1.245:1), 76.36% routed | release-1.0 |
+| latency, pin to pin, equal on every channel | at most 26 cycles | 20 cycles | release-1.1: bench `workload`, `make check-latency` |
+| throughput | 1 sample a cycle a channel | 1.0 | release-1.1: bench `workload` |
+| RTL coverage | 90% of lines and branches | top 100% of 448 lines and 169 branches, one guard excluded with its reason (2 points); partition 100% of 165 lines and 35 branches with its own bench, no exclusion | release-1.0 (release-1.1: the coverage check passed at both levels on the same RTL and benches) |
+| mutants caught | 85% overall, 70% in control (the sign-off's bars) | top 29 of 30 (96.7%), 100% in control; partition 100%, 100% in control | release-1.1 |
+| setup at SS, flat | slack 0 | **missed: -11.0 ps inside each partition**; +35.1 ps top outputs, +35.1 ps into the register files, +47.4 ps top inputs, +57.8 ps inside the top, +94.3 ps partition to station, +103.3 ps station to partition, +212.6 ps and more on the link hops; shift mode +349.6 ps | release-1.1, `make flat-timing` |
+| hold at SS and FF, flat | slack 0 | met: +13.1 ps at SS; at FF +3.1 ps inside each partition, +3.3 ps into the register files, +5.0 ps in the top, +11.0 ps from the top inputs, +23.3 ps station to partition | release-1.1, `make flat-timing` |
+| partition setup / hold, sign-off | slack 0 | **-15.3 ps** / +3.1 ps | release-1.1 |
+| top setup / hold, sign-off on the partition's views | slack 0 | +12.8 ps / **-10.8 ps** (against the views' budget hold arcs) | release-1.1 |
+| port budgets of every copy | every row within its budget, both sides | **1 of 88 rows over**: `u_channel7` scan outputs 578.1 ps of 575; every minimum row met | release-1.1, `make check-budgets` |
+| H-tree tap spread | 15 ps at SS and FF | 0.7 ps at SS, 0.6 ps at FF | release-1.1, `make check-htree` |
+| insertion / skew, flat | 590 ps / 100 ps | 480.9 / 53.6 ps at SS, 313.0 / 59.8 ps at FF | release-1.1, `make check-clock-tree` |
+| hold buffers | under 8% of cell area | partition 3.49%, top 6.14% | release-1.1, `make check-cells` |
+| SLVT share | at most 35% | partition 19.75%, top 7.96% | release-1.1, `make check-cells` |
+| static IR drop | 2% top, 1% partition | partition 0.694% (4.86 mV); top 1.27% (8.89 mV), each partition counted with its own run | release-1.1 |
+| power at the workload, TT | | partition 14.15 mW, 5.70 mW of it in the four register files; top 120.72 mW | release-1.1 |
+| partition outline, frozen | 52% utilization | 87.048 x 129.600 um, 51.67% at floorplan, 56.13% routed | release-1.1, `make check-floorplan-final` |
+| die outline, frozen | 1.25:1 | 391.176 x 314.280 um (1.245:1), 76.38% routed | release-1.1 |
 | channels between partitions | at most 12 um | 11.88 um between columns; rows abut | floorplan check on both routed levels |
-| scan chains | 18 at the die, every flop on a chain | 2,691 and 2,690 flops in each partition, 2,090 and 104 in the top, all shifting | release-1.0, `make check-scan` on the routed netlists |
-| control outputs after reset | never unknown | none unknown, every channel disabled and enabled, and through both resets | release-1.0, `make check-four-state` |
-| routing, DRC, LVS | clean | both levels: 0 router violations; routing, DRC and LVS pass (the sign-off's DRC on 256 of the top's 1,280 windows and 36 of the partition's 117) | release-1.0 |
+| scan chains | 18 at the die, every flop on a chain | 2,691 and 2,690 flops in each partition, 2,090 and 104 in the top, all shifting | release-1.1, `make check-scan` on the routed netlists |
+| control outputs after reset | never unknown | none unknown, every channel disabled and enabled, and through both resets | release-1.1, `make check-four-state` |
+| routing, DRC, LVS | clean | both levels: 0 router violations; routing, DRC and LVS pass (the sign-off's DRC on 256 of the top's 1,280 windows) | release-1.1 |
 
 ## Closed and open
 
-Closed in release 1.0, each at both levels where it applies: every check
-of `signoff run` with and without `--release`, and every own check of
-`make signoff` (floorplan, H-tree, flat insertion and skew, flat timing at
-SS and FF in both modes, hold-buffer and SLVT shares, latency, scan shift
-through all 18 chains, four-state reset simulation, and the hand-off
-views read back).
+Closed in release 1.1:
 
-Open:
+- The port budgets are split again from measured figures (the
+  specification, section Partition port budgets), with a minimum for every
+  group, and `make check-budgets` judges every copy on both sides. The
+  worst rows before and after are in `runs/release-1.1.rst`: 17 rows over
+  at SS and 2 at FF in release-1.0 against the old budgets, 1 row over in
+  release-1.1 against the new ones.
+- The hand-off SDC files name every port delay's clock and reference
+  register, and `make handoff-check` reads each in STA on the hand-off
+  netlist and views (`handoff-check-bad` shows it failing on an SDC that
+  sources a script).
+- The top's rebuilds parted at its placement stage, whose database put
+  its nets in another order from run to run (handles sorted by address);
+  detailed routing then routed differently (`runs/top-rebuild-1.rst`).
+  That stage now keeps its order, and two placements from one database
+  come out byte-identical.
+- Releases are named by their commit.
 
-- `signoff/pending` holds no row of the sign-off command. Its one row,
-  `port_budgets`, is the port budget check below.
-- `make check-budgets`, added after release 1.0, fails on release-1.0's
-  databases, with 19 of its 48 copy and group rows over budget. At SS, on
-  the maximum side, these are the 17 rows that the report showed before:
-  the scan ports of every copy (up to 599.9 ps of 350), `write_dropped`
-  on five copies (up to 478.6 ps) and the back-row sample inputs (up to
-  401.8 ps). At FF, on the minimum side, the scan inputs of seven copies
-  arrive 15.5 to 98.8 ps after the mean clock arrival, against a minimum
-  of 100 ps, and the sample inputs of `u_channel4` and `u_channel6` 0.9
-  and 1.5 ps before it. Flat timing meets every class at both corners,
-  and the partitions use less than their share, but the partition's
-  sign-off assumes the budgets, so a copy placed elsewhere needs flat
-  timing again.
+Open (each in `signoff/pending` with its figure):
+
+- The partition's setup miss of -15.3 ps, and the flat miss of -11.0 ps
+  that it causes in every copy.
+- The top's hold miss of -10.8 ps at FF against the budget hold arcs of
+  the views: the top's hold repair met them at global route (+4.9 ps),
+  and detailed routing took 21 ps of it.
+- One budget row over: `u_channel7`'s scan outputs by 3.1 ps. The views
+  do not carry output budgets, so nothing in the top's flow works to them.
 - The south-edge pin order awaits the front-end owner's acceptance
   (unchanged since commit 018663d).
 - The figures through the register files are estimates, since the kit
@@ -98,7 +119,7 @@ of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make -j 3 ci` | the test command: function checks, coverage and mutants of both levels, the partition through global placement with its early sign-off, the top's netlist with its early sign-off, and the floorplan check with its bad case |
+| `make -j 3 ci` | the test command: function checks, coverage and mutants of both levels, the partition through global placement with its early sign-off, the top's netlist with its early sign-off, the floorplan check with its bad case, and the port budget check on its bad inputs |
 | `make channel-gds channel-abstract` | the partition to GDS through clock tree, routing, the ECO (Vt swaps chosen on extracted wires and made on the routed database) and extraction, with its abstract and one timing view per corner |
 | `make top-gds` | the top to GDS with the H-tree and the same ECO (needs the partition's views and GDS) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each level (the partition's beside the top's build, the top's beside the own checks, each on `SIGNOFF_CORES` cores), then the own checks below; fails at the end if any failed |
@@ -146,10 +167,9 @@ What the checks pass but show, or what we found by reasoning:
   section Clock tree; the integration notes, section Partition timing
   views).
 - The top's clock tree is balanced at SS only, where setup binds; at FF
-  the top's flip-flops stand about 15 ps before the mean of all
-  flip-flops (263.1 against 278.4 ps in release-1.0), flat skew is
-  54.0 ps at FF, and station-to-partition hold at FF is met by 23.8 ps
-  (8.5 ps in flat-timing-5). The specification, section Clock tree, gives
+  the top's flip-flops stand about 23 ps before the partitions' (262.9
+  against about 286 ps in release-1.1), flat skew is 59.8 ps at FF, and
+  station-to-partition hold at FF is met by 23.3 ps flat. The specification, section Clock tree, gives
   the reasons and margins.
 - The link hops between partitions run on repeaters that the placement
   stage puts at fixed places and holds (top-probe-4): halfway down each
@@ -167,15 +187,26 @@ What the checks pass but show, or what we found by reasoning:
   are then about 40 ps slower than the partition's own on every data input.
 - The scan ports' nets run up to 400 um from the west edge to the
   partitions' south pins in the functional mode's 325-ps budget, on fixed
-  LVT repeater chains. They meet setup because the partition takes its
-  scan inputs at least 100 ps after the mean clock arrival and has no
-  hold buffers behind them; the near partitions' chains rely on the top's
-  hold repair on each chain's last net, and the top's worst hold is there
-  (+6.6 ps at FF at sign-off, `scan_in[3]` into `u_channel1`). In the
-  functional mode at FF the scan inputs of seven copies still arrive
-  before the 100 ps that the partition assumes (section Closed and open).
-- Timing margins are thinnest inside the partitions: +10.7 ps setup at SS
-  and +3.1 ps hold at FF, flat and at the partition's sign-off.
+  LVT repeater chains. The partition takes its scan inputs at least 40 ps
+  after the mean clock arrival and has no hold buffers behind them; the
+  views hold the top to that minimum, and the top's hold repair pads the
+  near chains on their last net. The scan-enable switch between shift and
+  capture is not timed in either mode, since both hold `scan_enable`
+  constant (DR-20 in the design review).
+- The partition's timing views carry the input budgets in their setup and
+  hold arcs, so the top's own sign-off judges the inputs against the
+  budgets, about 16 ps more strictly than the budget report, since it puts
+  the on-chip variation of both ends' clock paths on the path. The
+  outputs keep their own arcs, so their budgets are judged in flat timing
+  only.
+- A flat run that fails writes no summary, so the budget check and the
+  hand-off run flat timing again without the failure flag (35 minutes in
+  release-1.1).
+- Timing margins are thinnest inside the partitions: release 1.0 met
+  setup by +10.7 ps, and release-1.1's rebuild under the new budgets missed
+  it by 15.3 ps on a path (page register to region comparators) that had
+  11.8 ps to spare before. A change of constraints moves the partition's
+  repair by tens of picoseconds.
 - The flow's ECO and final report read the constraints before the
   extracted wires until commit d1ffbd4, so their port delays counted from
   a register that was not at the mean clock arrival (17.5 ps early in the
