@@ -3,6 +3,13 @@ Sungazer-DPD interface
 
 This is what is seen at the ports of ``dpd_top`` and ``dpd_channel`` and at
 the register port.
+It covers two revisions of ``dpd_top``.
+Revision 1 is the design that make builds from the RTL.
+Revision 2 is ECO 1 on revision 1's routed top (see the specification,
+section "Revisions"), and differs only in ``ID``, in ``pa_mute`` and in the
+resets' effect on ``pa_mute``.
+Where the two differ, both rules are given below.
+The partition ``dpd_channel`` is the same in both.
 Number formats, the datapath and the latency are in the specification,
 sections "Number formats" and "Datapath".
 
@@ -118,12 +125,13 @@ West edge:
      - out
      - 8
      - ``reg_clk``
-     - channel n has tripped; mute its power amplifier
+     - mute the power amplifier of channel n: revision 1 while the channel
+       has tripped, revision 2 while it has tripped or is not running
    * - ``alarm``
      - out
      - 1
      - ``reg_clk``
-     - some alarm bit is set
+     - some alarm bit is set (some channel has tripped)
    * - ``scan_enable``
      - in
      - 1
@@ -216,11 +224,84 @@ Here the first rising edge of ``clk`` after ``rst_n`` falls is edge 1.
   stays muted.
   Its trip is cleared at edge 4, together with its output stations, so no
   sample leaves the block unmuted after ``rst_n`` falls.
-- ``pa_mute[n]`` falls after that, through its synchronizer on ``reg_clk``.
+- Revision 1: ``pa_mute[n]`` falls after that, through its synchronizer on
+  ``reg_clk``.
+  Revision 2: every channel stops running at edge 4, so every ``pa_mute[n]``
+  is high from the time given in "PA mute and alarm" below until the channel
+  runs again after the reset.
+- ``alarm`` falls after edge 4, once the cleared trips have passed their
+  synchronizer, in both revisions.
 - The four edges are the two synchronizer stages, the registered reset copy
   and the output station.
   When ``rst_n`` falls too close to edge 1 to be taken by it, each step comes
   one edge later.
+
+PA mute and alarm
+-----------------
+
+``pa_mute`` and ``alarm`` are driven from flip-flops on ``reg_clk`` that copy
+main-domain state through two-stage synchronizers.
+Neither synchronizer has a reset, so a register reset alone changes
+neither output, in both revisions.
+A main reset acts through the state it clears, as below, and both resets
+together act as the main reset alone.
+
+In what follows, t0 is the rising edge of ``clk`` at which the state
+changes: a channel's trip (``ALARM`` bit n) or its running state
+(``CHAN_STATUS`` bit 8+n).
+The bounds count rising edges of ``reg_clk`` after t0.
+The lower bounds hold because the first synchronizer stage samples a
+flip-flop output; an upper bound includes one edge that the first stage
+may miss while it settles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - revision
+     - follows
+     - earliest
+     - latest
+   * - ``alarm``
+     - 1 and 2
+     - OR over n of ``ALARM`` bit n
+     - 2nd edge
+     - 3rd edge
+   * - ``pa_mute[n]``
+     - 1
+     - ``ALARM`` bit n
+     - 2nd edge
+     - 3rd edge
+   * - ``pa_mute[n]``
+     - 2
+     - ``ALARM`` bit n, or ``CHAN_STATUS`` bit 8+n low
+     - 2nd edge
+     - 4th edge
+
+In revision 2 the OR is taken in the main domain one ``clk`` cycle after
+t0, by a flip-flop of the channel whose output alone feeds the synchronizer.
+So ``pa_mute[n]`` is never low while channel n is not running or has
+tripped, except up to the 4th rising edge of ``reg_clk`` after the
+condition began.
+That covers a channel that is off, starting or draining, a channel
+between a main reset and its next start, and a tripped channel.
+Once the channel runs again untripped, ``pa_mute[n]`` falls between the
+2nd and the 4th edge.
+That is at most 16 ns after the channel runs, while its first output
+sample leaves the pins 20 ``clk`` cycles (16.3 ns) after it runs.
+
+``alarm`` follows only the trips, in both revisions: stopping a channel
+never raises it, and clearing an ``ALARM`` bit of a stopped channel lets
+``alarm`` fall while that channel's ``pa_mute`` stays high.
+
+A main reset clears every trip and stops every channel at ``clk`` edge 4
+of "Resets" above.
+So ``alarm`` falls between the 2nd and the 3rd ``reg_clk`` edge after
+edge 4.
+In revision 1 ``pa_mute[n]`` falls in the same window; in revision 2
+``pa_mute[n]`` is high by the 4th ``reg_clk`` edge after edge 4 (at once
+if the channel was already stopped or tripped), and stays high while the
+channel is off.
 
 Register handshake
 ------------------
@@ -267,7 +348,7 @@ Bits not listed read as zero and are ignored on write.
    * - 0x000
      - ``ID``
      - RO
-     - 0x53440001
+     - 0x53440001 (revision 1), 0x53440002 (revision 2)
      - design identifier and version
    * - 0x001
      - ``CHAN_ENABLE``

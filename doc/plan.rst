@@ -1003,3 +1003,88 @@ slow edge on the controls, the clock-tree stage's hold repair found no
 setup room near their roots and ran out of buffers, and a slow driver on
 the data inputs that the sign-off rules accept (one per edge, no stronger
 than the specification's) cost the link hop 78 ps inside the partition.
+
+Revisions
+---------
+
+Revision 1 of ``dpd_top`` is what make builds from the RTL, and releases
+1.0 and 1.1 are revision 1.
+Later functional changes are made as ECOs on revision 1's routed top, so
+the frozen RTL, scripts and databases stay as they are and make still
+builds them.
+Each ECO keeps its RTL, model and testbench changes as patches that make
+applies to a copy, and has a sign-off configuration of its own with the
+same limits.
+The partition ``dpd_channel`` is the same in every revision.
+
+Revision 2 (ECO 1)
+~~~~~~~~~~~~~~~~~~
+
+A power amplifier whose channel carries no valid samples must be muted,
+so ``pa_mute[n]`` is also high while channel n is not running: off,
+starting, draining, and from a main reset until the channel runs again.
+``alarm`` still follows the trips alone, and ``ID`` reads 0x53440002.
+The interface gives the bounds, section "PA mute and alarm".
+Everything else, the ports and the south-edge pin order among them, is
+unchanged.
+
+Logic:
+
+- Each channel's peak monitor gets a main-domain flip-flop,
+  ``mute_request``, set by the channel's reset copy and otherwise loaded
+  with ``tripped | ~running``.
+  A synchronizer's first stage must see one flip-flop of the source
+  domain and no logic, hence the extra register and its ``clk`` cycle.
+- The existing ``pa_mute`` synchronizer (``u_mute_sync``, two ``reg_clk``
+  stages) takes ``mute_request`` in place of the trip.
+  Its second stage keeps driving the ``pa_mute`` pins, so the output path
+  and its cells and wires stay.
+- A new two-stage synchronizer, ``u_trip_sync``, takes the trips, and
+  ``alarm`` is the OR of its outputs.
+  It sits beside the old one, fed from the trip wires that reach the west
+  strip today.
+- ``ID`` bits 1:0 change from 01 to 10.
+
+Netlist difference, from synthesis of both revisions at the same settings:
+24 new flip-flops (8 ``mute_request`` on ``clk``, 16 in ``u_trip_sync`` on
+``reg_clk``), one 4-input gate and one inverter for each
+``mute_request``, one inverter between the stages of each new
+synchronizer, and a few gates that correct ``response_rdata[1:0]`` while
+``ID`` is read.
+Rewired pins: the first stages of ``u_mute_sync``, the inputs of the
+``alarm`` gates, and the data inputs of ``response_rdata[1:0]``.
+No cell is left without a load.
+
+ECO plan, as a scripted stage on revision 1's final routed database, the
+one that revision 1's sign-off judges:
+
+- Start: ``9_final.odb`` of the top, with the netlist of the patched
+  synthesis for the new cells' names.
+- Cells: each new cell is created by query on the start database, named as
+  the patched synthesis names its register, and joined to the nets that
+  the netlist difference names.
+- Placement: in free sites (filler cells under them removed) next to the
+  cells they connect to.
+  The ``mute_request`` flip-flop, its gate and its driver stand beside the
+  channel's trip flip-flop, so that the long wire to the west strip is the
+  crossing, which has 813.8 ps.
+  The new synchronizer stands beside the old one, and the ``ID`` gates
+  beside ``response_rdata[1:0]``.
+  Every start cell is locked while the new cells are legalized, so none
+  moves.
+- Clock: each new flip-flop hangs on the nearest leaf net of the top's own
+  tree of its clock, never behind a clock gate.
+- Scan: each new flip-flop joins chain 16 (``clk``) or 17 (``reg_clk``)
+  between the two neighbours where it adds the least wire, never at a
+  chain's end.
+  Chain 16 grows from 2,090 to 2,098 flip-flops and chain 17 from 104 to
+  120.
+- Routing: only the changed nets, those that are new or gained or lost a
+  pin, lose their wires and are routed again on the top's layers (M2 to
+  M7); every other net keeps its wires, and nothing inside a partition
+  changes.
+- Timing: extraction, both corners in both modes; a violation is fixed
+  on the new cells only (size, Vt, hold buffer).
+- The ``[frozen]`` table of the ECO's sign-off keeps ports, pins, pin
+  order, outline and placement, and the clock tree except the new
+  flip-flops.
