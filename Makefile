@@ -30,6 +30,7 @@ ci-bench:
 include flow/common/common.mk
 include flow/channel/channel.mk
 include flow/top/top.mk
+include flow/eco/eco1.mk
 include ci.mk
 include signoff.mk
 include $(sort $(wildcard scripts/*.mk))

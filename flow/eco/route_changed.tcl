@@ -1,0 +1,81 @@
+# Routes the ECO's changed nets around the held wiring of every other net, in a scratch session read from
+# the DEF. A detailed route on the routed database itself took the whole top again from its guides (117,123
+# violations at 20% of the first pass in top-probe-5), so every net that keeps its wires becomes a special
+# net here, with its exact shapes as special wires, and the router sees it only as an obstacle. The changed
+# nets' new wiring goes to WIRE_FILE (DEF), which splice.tcl adds to the ECO database.
+source $::env(FLOW_ROOT)/common/platform.tcl
+source $::env(FLOW_ROOT)/top/settings.tcl
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs $::env(BLOCK_LEFS)] { read_lef $lef }
+read_def $::env(INPUT_DEF)
+set_thread_count $::env(NUM_THREADS)
+set block [ord::get_db_block]
+
+set changed {}
+set file [open $::env(CHANGED_NETS)]
+foreach name [split [string trim [read $file]] \n] { dict set changed $name 1 }
+close $file
+if {![dict size $changed]} { error "no changed net in $::env(CHANGED_NETS)" }
+
+# HELD NETS
+# Each shape of a held net's wire becomes a special box: a via at its origin, a wire or patch as its
+# rectangle. The wire goes, and the net turns special, so the router leaves it alone.
+proc hold_net {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set swire [odb::dbSWire_create $net ROUTED]
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set step [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $step]} {
+        set shape [$step cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getVia] }
+          set origin [$via getBBox]
+          odb::dbSBox_create $swire $via \
+            [expr {[$shape xMin] - [$origin xMin]}] [expr {[$shape yMin] - [$origin yMin]}] NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] \
+            [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+      }
+    }
+    odb::dbWire_destroy $wire
+  }
+  $net setSpecial
+}
+
+set held 0
+set found 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[dict exists $changed [$net getName]]} {
+    if {[$net getWire] ne "NULL"} { error "changed net [$net getName] still has wires" }
+    incr found
+    continue
+  }
+  hold_net $net
+  incr held
+}
+if {$found != [dict size $changed]} {
+  error "[expr {[dict size $changed] - $found}] changed nets are missing from the DEF"
+}
+puts "Held nets: $held; nets to route: $found"
+
+# ROUTE
+set_routing_layers -signal $signal_layers -clock $htree_layers
+global_route -congestion_report_file $report_dir/eco_route_congestion.rpt -verbose
+detailed_route -droute_end_iter $route_iterations -output_drc $report_dir/eco_route_drc.rpt -verbose 1
+set violations [drt::detailed_route_num_drvs]
+puts "Router violations: $violations"
+if {$violations > 0} { error "the router left $violations violations ($report_dir/eco_route_drc.rpt)" }
+
+# WIRES OUT
+# The whole scratch layout as DEF; splice.tcl takes only the changed nets' wiring from it
+write_def $::env(WIRE_FILE)
