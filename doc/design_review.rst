@@ -9,6 +9,9 @@ DR-10 to DR-12 were found later, in the specification's reset and
 datapath rules, and DR-13 to DR-21 in a review of the partition port
 budgets of release 1.1, which read only the specification and the
 budgets, and measured release-1.0's databases and a probe of the top.
+DR-22 to DR-31 come from a review of revision 2 (ECO 1) before its RTL
+patch, which read the requirements, the revised interface and the ECO
+plan, and measured release 1.1's routed top.
 Bench runs are those of the top-level testbench, and partition bench
 runs those of the partition's own bench at its pins.
 Every bench run named below passes.
@@ -239,3 +242,98 @@ setup, by up to 43.2 ps, behind an unbuffered top wire into a partition.
        partitions at their allowance, its FF hold is at least 83.1 ps,
        and the back row's inputs stay under their 150-ps slew limit.
      - flat timing of release-1.1-run-1
+   * - DR-22
+     - The new crossing from ``mute_request`` to the ``pa_mute``
+       synchronizer was missing from the constraints' list of main-domain
+       launch registers, so it was timed as a synchronous path: a
+       813.8-ps clock against a 4-ns one left a 12.2-ps window, and a
+       wire of the plan's length failed by hundreds of ps.
+     - high
+     - The ECO's own copy of both SDC files adds the register to the
+       list (a patch in the ECO folder), and the ECO's sign-off lists the
+       crossing.
+     - ECO timing stage and the ECO's sign-off (timing, crossings), run
+       eco1-probe-1
+   * - DR-23
+     - Beside its trip flip-flop, ``mute_request`` needed a new wire of
+       up to 324 um to the west strip with no repeater (about 975 ps of
+       slew against 320), along the strips that carry the scan chain of
+       the +0.7-ps setup path.
+     - high
+     - The flip-flop, its gate and its driver stand by the channel's
+       state flip-flops in the south strip, which the trip and reset
+       wires already pass; the crossing is 75 to 130 um.
+     - ECO sign-off (slew, timing), run eco1-probe-1
+   * - DR-24
+     - A detailed route of the routed top after an ECO took every net
+       again from its guides (top-probe-5: 117,123 violations at 20% of
+       the first pass), which would put the top's margins at stake.
+     - high
+     - The changed nets are routed in a scratch copy in which every other
+       net is a special net with its exact shapes, and only their wiring
+       goes back. New cells are placed where no kept M2 wire covers them,
+       after a first trial left one short on a pin under such a wire.
+     - the ECO's sign-off ``frozen`` check and its ``nets_rerouted``
+       goal, run eco1-probe-1
+   * - DR-25
+     - Muting while a channel drains cuts the end of every burst: the
+       samples still in the pipeline (up to 20) leave the pins after
+       ``pa_mute`` has risen.
+     - high
+     - None: revision 2 mutes while the channel is not running, draining
+       included, by requirement. The interface states that those samples
+       reach a muted amplifier.
+     - bench test of the disable in mid-traffic (``pa_mute`` bounds)
+   * - DR-26
+     - The interface's latest ``pa_mute`` edge in revision 2 (the 4th
+       ``reg_clk`` edge) was loose: with the wire bounded to one ``clk``
+       period the first stage sees the new value at most two ``clk``
+       periods after the change, so the 3rd edge is the latest. With the
+       4th, a pin could change 18.2 ns after a start, after the first
+       sample.
+     - medium
+     - The interface gives the 3rd edge and its derivation.
+     - the bench's continuous ``pa_mute`` checker
+   * - DR-27
+     - The start database holds the fill, and the ``frozen`` placement
+       keep fails on any start cell removed, so removing fill under the
+       new cells fails it.
+     - medium
+     - The fill is placed again by the same filler placer, which names
+       each filler by row and site, so every gap that no new cell reaches
+       gets its fill back unchanged; the fill that changed is listed in
+       the run record and in the ``frozen`` table's exceptions.
+     - the ECO's sign-off ``frozen`` check, run eco1-probe-1
+   * - DR-28
+     - A trip shorter than a ``reg_clk`` period (a trip cleared by an
+       ``ALARM`` write one cycle later) can be missed by both
+       synchronizers, while the interface said the outputs follow the
+       trip.
+     - low
+     - The interface states that such a change may be missed or show as
+       a one-cycle pulse; the sample is muted at the stations either way.
+     - bench
+   * - DR-29
+     - ``pa_mute`` and ``alarm`` are undefined at power-up and after scan
+       shift until a main reset, though the interface said ``pa_mute`` is
+       never low while a channel is stopped.
+     - low
+     - The interface states that both are valid from the 3rd ``reg_clk``
+       edge after edge 4 of the first main reset.
+     - four-state simulation of revision 2
+   * - DR-30
+     - The plan left out the new flip-flops' scan enables, the SDC and
+       crossing entries, and the own checks that must run again on the
+       ECO top (flat timing and skew, budgets, scan shift, four-state).
+     - low
+     - The plan lists them, and make signoff runs every own check on the
+       ECO top as well.
+     - make signoff of release 1.2 (not run yet)
+   * - DR-31
+     - The ``reg_clk`` leaves nearest the synchronizers drive 6 and 11
+       flip-flops from about 40 um away; all 16 new flip-flops on one of
+       them could break the 60-ps clock slew limit at TT.
+     - low
+     - Each new flip-flop takes the leaf of its nearest existing sink,
+       which splits them 10 and 6.
+     - the ECO's sign-off (clock slew), run eco1-probe-1

@@ -251,8 +251,11 @@ changes: a channel's trip (``ALARM`` bit n) or its running state
 (``CHAN_STATUS`` bit 8+n).
 The bounds count rising edges of ``reg_clk`` after t0.
 The lower bounds hold because the first synchronizer stage samples a
-flip-flop output; an upper bound includes one edge that the first stage
-may miss while it settles.
+flip-flop output.
+The upper bounds include one edge that the first stage may miss while it
+settles: the value that it samples is at most two ``clk`` periods old (one
+in revision 1), with the wire bounded to one ``clk`` period, so the next
+edge, 4 ns later, takes it.
 
 .. list-table::
    :header-rows: 1
@@ -276,19 +279,28 @@ may miss while it settles.
      - 2
      - ``ALARM`` bit n, or ``CHAN_STATUS`` bit 8+n low
      - 2nd edge
-     - 4th edge
+     - 3rd edge
 
 In revision 2 the OR is taken in the main domain one ``clk`` cycle after
 t0, by a flip-flop of the channel whose output alone feeds the synchronizer.
 So ``pa_mute[n]`` is never low while channel n is not running or has
-tripped, except up to the 4th rising edge of ``reg_clk`` after the
+tripped, except up to the 3rd rising edge of ``reg_clk`` after the
 condition began.
 That covers a channel that is off, starting or draining, a channel
 between a main reset and its next start, and a tripped channel.
 Once the channel runs again untripped, ``pa_mute[n]`` falls between the
-2nd and the 4th edge.
-That is at most 16 ns after the channel runs, while its first output
+2nd and the 3rd edge, at most 12 ns after the channel runs and 14 ns at
+the pin with its 1.8-ns output delay, while the channel's first output
 sample leaves the pins 20 ``clk`` cycles (16.3 ns) after it runs.
+A disable mutes the amplifier as soon as the channel drains, so the
+samples still in the pipeline, up to 20, leave the pins while
+``pa_mute[n]`` rises and reach a muted amplifier.
+
+A trip or a running state that lasts less than one ``reg_clk`` period can
+be missed: ``pa_mute`` and ``alarm`` then pulse for one ``reg_clk`` cycle
+or not at all.
+A trip that is cleared by an ``ALARM`` write one cycle later is the usual
+case; the sample that tripped is muted at the output stations either way.
 
 ``alarm`` follows only the trips, in both revisions: stopping a channel
 never raises it, and clearing an ``ALARM`` bit of a stopped channel lets
@@ -299,9 +311,15 @@ of "Resets" above.
 So ``alarm`` falls between the 2nd and the 3rd ``reg_clk`` edge after
 edge 4.
 In revision 1 ``pa_mute[n]`` falls in the same window; in revision 2
-``pa_mute[n]`` is high by the 4th ``reg_clk`` edge after edge 4 (at once
+``pa_mute[n]`` is high by the 3rd ``reg_clk`` edge after edge 4 (at once
 if the channel was already stopped or tripped), and stays high while the
 channel is off.
+
+Neither output is defined at power-up or after scan, since both
+synchronizers and their sources hold whatever was shifted in.
+Both are valid from the 3rd ``reg_clk`` edge after edge 4 of the first
+main reset that follows, with ``reg_clk`` running.
+During scan shift they follow the shifted data.
 
 Register handshake
 ------------------

@@ -1035,6 +1035,9 @@ Logic:
   with ``tripped | ~running``.
   A synchronizer's first stage must see one flip-flop of the source
   domain and no logic, hence the extra register and its ``clk`` cycle.
+  It is a clock-domain crossing like the trip, so the constraints' list of
+  main-domain launch registers gains it, in a patch of the ECO's own copy
+  of the SDC.
 - The existing ``pa_mute`` synchronizer (``u_mute_sync``, two ``reg_clk``
   stages) takes ``mute_request`` in place of the trip.
   Its second stage keeps driving the ``pa_mute`` pins, so the output path
@@ -1047,10 +1050,15 @@ Logic:
 
 Netlist difference, from synthesis of both revisions at the same settings:
 24 new flip-flops (8 ``mute_request`` on ``clk``, 16 in ``u_trip_sync`` on
-``reg_clk``), one 4-input gate and one inverter for each
-``mute_request``, one inverter between the stages of each new
-synchronizer, and a few gates that correct ``response_rdata[1:0]`` while
-``ID`` is read.
+``reg_clk``), the next-state logic of each ``mute_request`` (three gates
+in the patched synthesis, one 4-input OR of the four flip-flop outputs
+that it reads in the ECO), an inverter that drives each ``mute_request``
+to its synchronizer, one inverter between the stages of each new
+synchronizer, and gates that correct ``response_rdata[1:0]`` while ``ID``
+is read.
+ABC maps much of the rest of the patched netlist differently, so only the
+new registers' names are taken from it; equivalence with it is proved at
+sign-off.
 Rewired pins: the first stages of ``u_mute_sync``, the inputs of the
 ``alarm`` gates, and the data inputs of ``response_rdata[1:0]``.
 No cell is left without a load.
@@ -1066,14 +1074,24 @@ one that revision 1's sign-off judges:
 - Placement: in free sites (filler cells under them removed) next to the
   cells they connect to.
   The ``mute_request`` flip-flop, its gate and its driver stand beside the
-  channel's trip flip-flop, so that the long wire to the west strip is the
-  crossing, which has 813.8 ps.
+  channel's ``state`` flip-flops in the south strip (x 75 to 131 um), which
+  the trip and reset wires of every channel already pass.
+  Its inputs are taken from those wires there, and its crossing to the
+  west strip is about 110 um long, like the trip wires' last hop today.
+  Beside the trip flip-flop, the crossing would have run up to 324 um with
+  no repeater.
   The new synchronizer stands beside the old one, and the ``ID`` gates
   beside ``response_rdata[1:0]``.
-  Every start cell is locked while the new cells are legalized, so none
-  moves.
+  Each new cell takes the free span of a row nearest its target, within
+  12 um, on which no kept M2 wire or M1 via lies, so that its pins keep
+  their access; no start cell moves.
+  The fill is placed again by the filler placer, which names each filler
+  by its row and site, so every gap that no new cell reaches gets back
+  exactly the fill that it had.
 - Clock: each new flip-flop hangs on the nearest leaf net of the top's own
   tree of its clock, never behind a clock gate.
+  The clock slew at TT on each leaf that gains a sink is reported against
+  the 60-ps limit.
 - Scan: each new flip-flop joins chain 16 (``clk``) or 17 (``reg_clk``)
   between the two neighbours where it adds the least wire, never at a
   chain's end.
@@ -1083,6 +1101,10 @@ one that revision 1's sign-off judges:
   pin, lose their wires and are routed again on the top's layers (M2 to
   M7); every other net keeps its wires, and nothing inside a partition
   changes.
+  A detailed route of the routed top takes every net again from its
+  guides (top-probe-5), so the changed nets are routed in a scratch copy
+  read from the DEF, in which every other net is a special net with its
+  exact shapes, and their wiring is then added to the ECO database.
 - Timing: extraction, both corners in both modes; a violation is fixed
   on the new cells only (size, Vt, hold buffer).
 - The ``[frozen]`` table of the ECO's sign-off keeps ports, pins, pin
