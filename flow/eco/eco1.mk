@@ -45,15 +45,18 @@ $(E1)/1_edit.odb: $(E1)/stamps/1_edit | $(TP)/9_final.odb $(E1)/1_synth.v
 	  START_SYNTH_LOG=$(TP)/logs/1_synth.log $(OPENROAD) flow/eco/eco1.tcl)
 
 # ROUTING OF THE CHANGED NETS
-# In a scratch session from the DEF, with every other net held, then spliced into the edited database
-$(eval $(call stamp_rule,$(E1)/stamps/2_route,$(E1)/stamps/1_edit flow/eco/route_changed.tcl flow/eco/splice.tcl \
-  $(TOP_BLOCK_LEFS) $(E1_COMMON),$(NUM_THREADS)))
+# In a scratch session from the DEF, with every other net held, then spliced into the edited database. The
+# router's rule check of the spliced layout sends the nets of each fault that it finds on a routed net or a
+# new cell round again, with their wires taken off, up to E1_ROUTE_ROUNDS rounds.
+E1_ROUTE_ROUNDS ?= 4
+E1_ROUTE := flow/eco/route_rounds.sh flow/eco/route_changed.tcl flow/eco/splice.tcl flow/eco/check_changed.tcl \
+  flow/eco/unroute.tcl
+
+$(eval $(call stamp_rule,$(E1)/stamps/2_route,$(E1)/stamps/1_edit $(E1_ROUTE) $(TOP_BLOCK_LEFS) $(E1_COMMON),$(NUM_THREADS) \
+  $(E1_ROUTE_ROUNDS)))
 
 $(E1)/2_route.odb: $(E1)/stamps/2_route | $(E1)/1_edit.odb
-	$(call run_stage,$(E1)/logs/2_route_scratch.log,env $(E1_ENV) INPUT_DEF=$(E1)/1_edit.def \
-	  CHANGED_NETS=$(E1)/changed_nets.txt WIRE_FILE=$(E1)/2_route_scratch.def $(OPENROAD) flow/eco/route_changed.tcl)
-	$(call run_stage,$(E1)/logs/2_route_splice.log,env $(E1_ENV) INPUT_DB=$(E1)/1_edit.odb OUTPUT_DB=$@ \
-	  CHANGED_NETS=$(E1)/changed_nets.txt WIRE_FILE=$(E1)/2_route_scratch.def $(OPENROAD) flow/eco/splice.tcl)
+	env $(E1_ENV) ECO_DIR=$(E1) ROUNDS=$(E1_ROUTE_ROUNDS) OPENROAD="$(OPENROAD)" flow/eco/route_rounds.sh
 
 # NETLIST AND PARASITICS
 $(eval $(call stamp_rule,$(E1)/stamps/9_final,$(E1)/stamps/2_route flow/eco/eco1_final.tcl $(E1_COMMON)))

@@ -1,0 +1,103 @@
+# The router's own rule check around the nets that the ECO routed, on the spliced layout, where every net is a
+# regular one again. In the scratch session the router kept its new wires apart from the held nets' shapes
+# but did not apply corner and end-of-line spacing to them: on release 1.1's top it left 37 such faults,
+# which sign-off's routing check found. Each net of a fault is written to VIOLATION_NETS, to be routed again.
+source $::env(FLOW_ROOT)/common/platform.tcl
+
+read_db $::env(INPUT_DB)
+set_thread_count $::env(NUM_THREADS)
+set block [ord::get_db_block]
+
+# REGIONS
+# Each routed net's pins, 3 um wider, with overlapping boxes merged
+set margin [dbu 3]
+set boxes {}
+set file [open $::env(ROUTED_NETS)]
+foreach name [split [string trim [read $file]] \n] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "no net $name" }
+  set x0 inf
+  set y0 inf
+  set x1 -inf
+  set y1 -inf
+  foreach object [concat [lmap iterm [$net getITerms] { $iterm getInst }] [$net getBTerms]] {
+    set box [$object getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  lappend boxes [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+}
+close $file
+set merged 1
+while {$merged} {
+  set merged 0
+  set out {}
+  foreach box $boxes {
+    set joined 0
+    for {set index 0} {$index < [llength $out]} {incr index} {
+      lassign [lindex $out $index] a0 b0 a1 b1
+      lassign $box x0 y0 x1 y1
+      if {$x0 <= $a1 && $a0 <= $x1 && $y0 <= $b1 && $b0 <= $y1} {
+        lset out $index [list [expr {min($a0, $x0)}] [expr {min($b0, $y0)}] [expr {max($a1, $x1)}] [expr {max($b1, $y1)}]]
+        set joined 1
+        set merged 1
+        break
+      }
+    }
+    if {!$joined} { lappend out $box }
+  }
+  set boxes $out
+}
+
+# CHECK
+# A fault is the ECO's when one of its sources ("srcs: net:a net:b inst:c") is a routed net or a new cell.
+# The others lie between kept shapes only; the check reads some there that sign-off's routing check of the
+# start did not, and they are left alone.
+set new_cells {}
+set file [open $::env(CELL_REPORT)]
+foreach line [split [read $file] \n] {
+  set fields [split $line " "]
+  if {[llength $fields] == 8 && [string match *_ASAP7_75t_* [lindex $fields 1]]} { dict set new_cells [lindex $fields 0] 1 }
+}
+close $file
+set routed {}
+set file [open $::env(ROUTED_NETS)]
+foreach name [split [string trim [read $file]] \n] { dict set routed $name 1 }
+close $file
+
+set nets {}
+set faults 0
+set ours 0
+set index 0
+foreach box $boxes {
+  incr index
+  set report $::env(REPORT_DIR)/eco_check_$index.rpt
+  file delete $report
+  drt::check_drc -box $box -output_file $report -marker_name eco_check_$index
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    incr faults
+    set fault_nets {}
+    set mine 0
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {![regexp {^(net|inst|iterm|bterm|obs|blockage):(.+)$} $source -> kind name]} { error "$report: unreadable source $source" }
+      if {$kind eq "inst" && [dict exists $new_cells $name]} { set mine 1 }
+      if {$kind ne "net"} continue
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { error "$report: no net $name" }
+      if {[dict exists $routed $name]} { set mine 1 }
+      if {[$net getSigType] ni {POWER GROUND}} { lappend fault_nets $name }
+    }
+    if {!$mine} continue
+    incr ours
+    foreach name $fault_nets { dict set nets $name 1 }
+  }
+  close $file
+}
+puts "Rule check: $faults faults in [llength $boxes] regions, $ours of them the ECO's, on [dict size $nets] signal nets"
+set file [open $::env(VIOLATION_NETS) w]
+foreach name [dict keys $nets] { puts $file $name }
+close $file
