@@ -59,7 +59,7 @@ diff -u a/tb/dpd_tb_env.sv b/tb/dpd_tb_env.sv
  
        strobe_now = strobe_request || (strobe_period > 0 && cycle % strobe_period == 0 && !arm_in_flight);
        strobe_request = 0;
-@@ -105,32 +106,49 @@
+@@ -105,32 +106,51 @@
            end
          end
        end
@@ -84,8 +84,10 @@ diff -u a/tb/dpd_tb_env.sv b/tb/dpd_tb_env.sv
 -          end
 -          any_alarm |= scoreboard.peaks[n].tripped;
 +    // EDGES FOR THE PA MUTE MONITOR
++    // A clk edge takes the number of the cycle whose outputs it makes, rather than a count of its own,
++    // because a clk that starts high gives step_cycle one extra call at time zero.
 +    function void clock_edge();
-+      mutes.clock_edge(pins.rst_n);
++      mutes.clock_edge(cycle + 1, pins.rst_n);
 +    endfunction
 +
 +    function void register_edge();
@@ -129,7 +131,7 @@ diff -u a/tb/dpd_tb_env.sv b/tb/dpd_tb_env.sv
      endfunction
  
      // REGISTER HOST
-@@ -194,6 +212,7 @@
+@@ -194,6 +214,7 @@
        end
        if (address == ADDRESS_CHAN_ENABLE) begin
          scoreboard.request_enable(data[7:0], cycle);
@@ -137,7 +139,7 @@ diff -u a/tb/dpd_tb_env.sv b/tb/dpd_tb_env.sv
        end else if (address == ADDRESS_ALARM) begin
          scoreboard.request_clear(data[7:0], cycle);
        end else if (address >= ADDRESS_THRESH && address < ADDRESS_THRESH + CHANNELS) begin
-@@ -238,6 +257,7 @@
+@@ -238,6 +259,7 @@
          expect_outcome(name, error, 0, 1, requested, acknowledged);
          if (write) begin
            scoreboard.acknowledge_enable(acknowledged);
@@ -145,7 +147,7 @@ diff -u a/tb/dpd_tb_env.sv b/tb/dpd_tb_env.sv
          end else if (rdata != {24'd0, scoreboard.requested}) begin
            fail($sformatf("%s: CHAN_ENABLE reads 0x%08h, expected 0x%02h", name, rdata, scoreboard.requested));
          end
-@@ -364,6 +384,7 @@
+@@ -364,6 +386,7 @@
        if (!acked) begin
          fail($sformatf("cycle %0d: request 0x%03h (write %0b) got no acknowledge", cycle, address, write));
          arm_in_flight = 0;
@@ -153,7 +155,7 @@ diff -u a/tb/dpd_tb_env.sv b/tb/dpd_tb_env.sv
          return;
        end
        after_access(write, address, data, rdata, error, requested, acknowledged);
-@@ -492,12 +513,10 @@
+@@ -492,12 +515,10 @@
        link.reset();
        pages.forget_swap();
        data_low_known = 0;
@@ -166,7 +168,7 @@ diff -u a/tb/dpd_tb_env.sv b/tb/dpd_tb_env.sv
      endtask
  
      task main_reset_pulse(int cycles);
-@@ -575,6 +594,7 @@
+@@ -575,6 +596,7 @@
                           scoreboard.nonzero[n], scoreboard.valid_checked[n]));
          end
        end
@@ -296,9 +298,9 @@ diff -u a/tb/dpd_tb_pkg.sv b/tb/dpd_tb_pkg.sv
 +    endfunction
 +
 +    // EDGES
-+    function void clock_edge(bit rst_n);
++    function void clock_edge(longint at, bit rst_n);
 +      reset_span_t span;
-+      clk_edges++;
++      clk_edges = at;
 +      reg_before[clk_edges % HISTORY_DEPTH] = reg_edges;
 +      if (!rst_n && !reset_low) begin
 +        span.first = clk_edges;
@@ -699,7 +701,7 @@ diff -u a/tb/dpd_tb_tests.sv b/tb/dpd_tb_tests.sv
            scoreboard.peaks[7].threshold = int'(first);
            case (rng.below(3))
              0: read_register(ADDRESS_PAGE_STATUS, value);
-@@ -1337,8 +1344,216 @@
+@@ -1337,8 +1344,219 @@
        wait_cycles(200);
      endtask
  
@@ -745,7 +747,10 @@ diff -u a/tb/dpd_tb_tests.sv b/tb/dpd_tb_tests.sv
 +      bit acked;
 +      bit error;
 +      longint acknowledged;
-+      load_pages(4'b0010, TAPS_IDENTITY, 0, 1);
++
++      // Page 0 is loaded too, because the main resets at the end make it active again and its memories
++      // hold no known data until they are written.
++      load_pages(4'b0011, TAPS_IDENTITY, 0, 1);
 +      set_valid(VALID_ALWAYS, AMPLITUDE_SMALL);
 +      for (int n = 0; n < CHANNELS; n++) begin
 +        generator[n].small_limit = 1000;
@@ -917,7 +922,7 @@ diff -u a/tb/dpd_tb_tests.sv b/tb/dpd_tb_tests.sv
          "workload": test_workload();
          "regions": test_regions();
          "gaps": test_gaps();
-@@ -1351,7 +1566,8 @@
+@@ -1351,7 +1569,8 @@
          "register_reset": test_register_reset();
          "reset_sweep": test_reset_sweep();
          "reset_stations": test_reset_stations();
