@@ -68,17 +68,27 @@ foreach name [split [string trim [read $file]] \n] { dict set routed $name 1 }
 close $file
 
 set nets {}
+set windows {}
 set faults 0
 set ours 0
 set index 0
+# Kept nets whose wires pass this close to a fault go round too, so that the router sees them as its own
+# and holds the corner and end-of-line rules to them; with only the faults' nets, round after round left
+# about five new faults against the next kept wire (6 after round 3, 5 after round 4)
+set reach [dbu 1.0]
 foreach box $boxes {
   incr index
   set report $::env(REPORT_DIR)/eco_check_$index.rpt
   file delete $report
   drt::check_drc -box $box -output_file $report -marker_name eco_check_$index
   set file [open $report]
-  foreach line [split [read $file] \n] {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+  set lines [split [read $file] \n]
+  for {set at 0} {$at < [llength $lines]} {incr at} {
+    if {![regexp {^\s*srcs:(.*)$} [lindex $lines $at] -> sources]} continue
+    if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} [lindex $lines [expr {$at + 1}]] -> x0 y0 x1 y1]} {
+      error "$report: no box after [lindex $lines $at]"
+    }
+    set fault_box [list [expr {[dbu $x0] - $reach}] [expr {[dbu $y0] - $reach}] [expr {[dbu $x1] + $reach}] [expr {[dbu $y1] + $reach}]]
     incr faults
     set fault_nets {}
     set mine 0
@@ -94,10 +104,37 @@ foreach box $boxes {
     if {!$mine} continue
     incr ours
     foreach name $fault_nets { dict set nets $name 1 }
+    lappend windows $fault_box
   }
   close $file
 }
-puts "Rule check: $faults faults in [llength $boxes] regions, $ours of them the ECO's, on [dict size $nets] signal nets"
+set fault_net_count [dict size $nets]
+
+# NEIGHBOURS
+# Nets with a non-default rule (the H-tree) stay where they are
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $nets [$net getName]] || [$net getWire] eq "NULL"} continue
+  if {[$net getNonDefaultRule] ne "NULL"} continue
+  if {![llength $windows]} break
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set step [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  set near 0
+  while {!$near && [$paths getNextPath $path]} {
+    while {[$paths getNextShape $step]} {
+      set shape [$step cget -shape]
+      foreach window $windows {
+        lassign $window x0 y0 x1 y1
+        if {[$shape xMin] < $x1 && $x0 < [$shape xMax] && [$shape yMin] < $y1 && $y0 < [$shape yMax]} { set near 1; break }
+      }
+      if {$near} break
+    }
+  }
+  if {$near} { dict set nets [$net getName] 1 }
+}
+puts "Rule check: $faults faults in [llength $boxes] regions, $ours of them the ECO's, on $fault_net_count signal nets;\
+  [expr {[dict size $nets] - $fault_net_count}] kept nets near them go round too"
 set file [open $::env(VIOLATION_NETS) w]
 foreach name [dict keys $nets] { puts $file $name }
 close $file

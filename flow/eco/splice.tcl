@@ -87,6 +87,7 @@ foreach statement $statements {
   set net [$block findNet $name]
   if {$net eq "NULL"} { error "no net $name in the ECO database" }
   if {[$net getWire] ne "NULL"} { error "net $name already has wires" }
+  if {[$net getNonDefaultRule] ne "NULL"} { error "net $name has a non-default rule, which the splice does not write" }
   set first [lsearch -exact $tokens ROUTED]
   if {$first < 0} {
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { error "net $name has no route in the scratch DEF" }
