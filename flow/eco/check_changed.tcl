@@ -72,10 +72,12 @@ set windows {}
 set faults 0
 set ours 0
 set index 0
-# Kept nets whose wires pass this close to a fault go round too, so that the router sees them as its own
-# and holds the corner and end-of-line rules to them; with only the faults' nets, round after round left
-# about five new faults against the next kept wire (6 after round 3, 5 after round 4)
-set reach [dbu 1.0]
+# From round NEIGHBOUR_ROUND on, kept nets whose wires pass this close to a fault on its layer go round too,
+# so that the router sees them as its own and holds the corner and end-of-line rules to them. With only the
+# faults' nets, the head's top went from 43 faults to 15, 6 and 5, each new one against the next kept wire.
+# From the first round, at 1 um on every layer, 43 faults took 1,042 kept nets.
+set reach [dbu 0.5]
+set neighbours [expr {$::env(ROUND) >= $::env(NEIGHBOUR_ROUND)}]
 foreach box $boxes {
   incr index
   set report $::env(REPORT_DIR)/eco_check_$index.rpt
@@ -85,10 +87,11 @@ foreach box $boxes {
   set lines [split [read $file] \n]
   for {set at 0} {$at < [llength $lines]} {incr at} {
     if {![regexp {^\s*srcs:(.*)$} [lindex $lines $at] -> sources]} continue
-    if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} [lindex $lines [expr {$at + 1}]] -> x0 y0 x1 y1]} {
+    if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} [lindex $lines [expr {$at + 1}]] -> x0 y0 x1 y1 layer]} {
       error "$report: no box after [lindex $lines $at]"
     }
-    set fault_box [list [expr {[dbu $x0] - $reach}] [expr {[dbu $y0] - $reach}] [expr {[dbu $x1] + $reach}] [expr {[dbu $y1] + $reach}]]
+    set fault_box [list $layer [expr {[dbu $x0] - $reach}] [expr {[dbu $y0] - $reach}] [expr {[dbu $x1] + $reach}] \
+      [expr {[dbu $y1] + $reach}]]
     incr faults
     set fault_nets {}
     set mine 0
@@ -115,7 +118,7 @@ set fault_net_count [dict size $nets]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $nets [$net getName]] || [$net getWire] eq "NULL"} continue
   if {[$net getNonDefaultRule] ne "NULL"} continue
-  if {![llength $windows]} break
+  if {![llength $windows] || !$neighbours} break
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set step [odb::dbWirePathShape]
@@ -124,9 +127,11 @@ foreach net [$block getNets] {
   while {!$near && [$paths getNextPath $path]} {
     while {[$paths getNextShape $step]} {
       set shape [$step cget -shape]
+      if {[$shape isVia]} continue
+      set layer [[$shape getTechLayer] getName]
       foreach window $windows {
-        lassign $window x0 y0 x1 y1
-        if {[$shape xMin] < $x1 && $x0 < [$shape xMax] && [$shape yMin] < $y1 && $y0 < [$shape yMax]} { set near 1; break }
+        lassign $window window_layer x0 y0 x1 y1
+        if {$layer eq $window_layer && [$shape xMin] < $x1 && $x0 < [$shape xMax] && [$shape yMin] < $y1 && $y0 < [$shape yMax]} { set near 1; break }
       }
       if {$near} break
     }

@@ -47,16 +47,19 @@ $(E1)/1_edit.odb: $(E1)/stamps/1_edit | $(TP)/9_final.odb $(E1)/1_synth.v
 # ROUTING OF THE CHANGED NETS
 # In a scratch session from the DEF, with every other net held, then spliced into the edited database. The
 # router's rule check of the spliced layout sends the nets of each fault that it finds on a routed net or a
-# new cell round again, with their wires taken off, up to E1_ROUTE_ROUNDS rounds.
-E1_ROUTE_ROUNDS ?= 4
+# new cell round again, with their wires taken off, up to E1_ROUTE_ROUNDS rounds; from E1_NEIGHBOUR_ROUND on,
+# the kept nets beside each fault go with them.
+E1_ROUTE_ROUNDS ?= 8
+E1_NEIGHBOUR_ROUND ?= 3
 E1_ROUTE := flow/eco/route_rounds.sh flow/eco/route_changed.tcl flow/eco/splice.tcl flow/eco/check_changed.tcl \
   flow/eco/unroute.tcl
 
 $(eval $(call stamp_rule,$(E1)/stamps/2_route,$(E1)/stamps/1_edit $(E1_ROUTE) $(TOP_BLOCK_LEFS) $(E1_COMMON),$(NUM_THREADS) \
-  $(E1_ROUTE_ROUNDS)))
+  $(E1_ROUTE_ROUNDS) $(E1_NEIGHBOUR_ROUND)))
 
 $(E1)/2_route.odb: $(E1)/stamps/2_route | $(E1)/1_edit.odb
-	env $(E1_ENV) ECO_DIR=$(E1) ROUNDS=$(E1_ROUTE_ROUNDS) OPENROAD="$(OPENROAD)" flow/eco/route_rounds.sh
+	env $(E1_ENV) ECO_DIR=$(E1) ROUNDS=$(E1_ROUTE_ROUNDS) NEIGHBOUR_ROUND=$(E1_NEIGHBOUR_ROUND) OPENROAD="$(OPENROAD)" \
+	  flow/eco/route_rounds.sh
 
 # NETLIST AND PARASITICS
 $(eval $(call stamp_rule,$(E1)/stamps/9_final,$(E1)/stamps/2_route flow/eco/eco1_final.tcl $(E1_COMMON)))

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Rounds of routing for the ECO's changed nets: scratch route, splice, the router's rule check on the spliced
 # layout, and the nets of any fault on a routed net or a new cell round again with their wires taken off.
-# Environment: ECO_DIR, ROUNDS, OPENROAD (the command), and what the Tcl steps read.
+# Environment: ECO_DIR, ROUNDS, NEIGHBOUR_ROUND, OPENROAD (the command), and what the Tcl steps read.
 set -u -o pipefail
 
 dir=$ECO_DIR
@@ -38,7 +38,8 @@ for round in $(seq 1 "$ROUNDS"); do
   step "$logs/2_route_r${round}_splice.log" env INPUT_DB="$database" OUTPUT_DB="$r.odb" CHANGED_NETS="$r.nets" \
     WIRE_FILE="$r.scratch.def" $OPENROAD flow/eco/splice.tcl
   step "$logs/2_route_r${round}_check.log" env INPUT_DB="$r.odb" ROUTED_NETS="$dir/2_route_routed.txt" \
-    CELL_REPORT="$dir/reports/eco1_cells.txt" VIOLATION_NETS="$next" $OPENROAD flow/eco/check_changed.tcl
+    CELL_REPORT="$dir/reports/eco1_cells.txt" VIOLATION_NETS="$next" ROUND=$round NEIGHBOUR_ROUND="$NEIGHBOUR_ROUND" \
+    $OPENROAD flow/eco/check_changed.tcl
   grep "^Rule check" "$logs/2_route_r${round}_check.log"
   database=$r.odb
   if [[ ! -s $next ]]; then
