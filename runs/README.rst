@@ -416,3 +416,21 @@ so every figure that passes through them is an estimate.
      - 0
      - 0 router violations; SIGNOFF PASS at both levels, DRC and LVS included; every own check passes, budget check 0 of 88 rows over
      - partition 5,316.6 um2 of cells, top 2,328.6 um2, hold buffers 3.54% / 6.99%
+   * - `eco1-probe-1 <eco1-probe-1.rst>`_
+     - dpd_top revision 2 (ECO 1)
+     - the ECO's stages on release 1.1's routed top, in three trials; sign-off of the third
+     - +0.9 func SS (scan input); +16.1 on the new cells' paths
+     - 0
+     - +1.8 FF; +4.2 on the new cells' paths
+     - not applicable (143 nets routed in a scratch session)
+     - router clean; sign-off's routing check 37 corner and end-of-line faults against held nets; gate simulation 4 of 24 runs failed (bench)
+     - 56 new cells, no start cell moved
+   * - `top-rebuild-2 <top-rebuild-2.rst>`_
+     - dpd_channel, dpd_top
+     - a second build of both levels at f18ed3b, 10 threads, against release 1.1's
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - every stage database byte-identical through the top's detailed route; the top's ECO stage differs, as its script does
