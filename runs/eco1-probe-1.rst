@@ -120,3 +120,43 @@ Sign-off of trial 3 (``signoff run signoff/dpd_top_eco1.toml``): frozen
 with the patched synthesis and the patched RTL, crossings, slack in both
 modes, electrical, LVS, power, IR and the bench passed; routing failed (37
 faults) and gate simulation failed 4 of 24 runs.
+
+Routing rounds on the head's top
+--------------------------------
+
+The same ECO through make on the head's base top (a second build at
+f18ed3b, ``runs/top-rebuild-2.rst``), 10 threads. Each round took 8 to 11
+minutes (scratch route 6 to 9, rule check 2 to 3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - nets routed
+     - the ECO's faults after it
+   * - 1
+     - 143 changed nets
+     - 43
+   * - 2
+     - 63, the nets of those faults
+     - 15
+   * - 3
+     - 21
+     - 6
+   * - 4
+     - 12 (faults' nets only)
+     - 5
+   * - 4, second try
+     - 111 (12 and 99 kept nets within 0.5 um of a fault, on its layer)
+     - 38
+
+Each round leaves a few new faults, each against the next kept wire,
+because the scratch router still sees the kept nets as special nets.
+Taking the neighbours along made it worse: more routed wire meets more
+kept wire. The rounds did not converge in this session, so the ECO top
+has not reached sign-off's routing check yet.
+
+Tried next, and not finished in this session: the kept nets held as
+regular nets with their wires and no guides (special only while global
+routing runs), so that the router reads them as routing it must keep and
+holds its full rules to them.

@@ -25,13 +25,30 @@ the partition's page register early, adds hold margin at the partitions'
 pins and keeps the scan chains off M3 in the west strip.
 Release 1.0 (commit 8591f91, `runs/release-1.0.rst`) was the one before.
 
-The head is release 1.1 with later changes that no release run has
-judged: the ECO's Vt swaps may now change held cells (the scan and link
-repeaters), the global-route settings sit in one procedure, and records
-and documents. On release 1.1's own routed top, the later ECO took the
-top's flow from -2.3 to +2.5 ps of setup (sign-off of release 1.1 read
-+0.7 ps), and a sign-off of that database passed every check but DRC,
-which was not run (`runs/release-1.1.rst`, section Worst paths).
+Revision 2 (ECO 1) is under way and not signed off.
+It mutes each channel's power amplifier while the channel is not running
+as well as while it has tripped, keeps `alarm` on the trips alone, and
+reads `ID` 0x53440002 (`doc/interface.rst`, section PA mute and alarm;
+the specification, section Revisions).
+Its RTL, model and bench changes are patches in `eco/` that make applies
+to a copy, and `make top-eco1` builds it as a scripted ECO on the base
+top's routed database, with its own sign-off configuration
+(`signoff/dpd_top_eco1.toml`).
+On release 1.1's top, the ECO's sign-off run passed the frozen table
+(no start cell moved), equivalence with the patched synthesis and the
+patched RTL, crossings, slack in both modes, electrical, LVS, power, IR,
+bench, coverage and mutants (29 of 30), and failed the routing check: 37
+corner and end-of-line faults between the ECO's new wires and kept ones
+(`runs/eco1-probe-1.rst`).
+The ECO routes its changed nets in a scratch session in which the kept
+nets are special nets, and the router does not apply those two rules to
+them; rounds that route the faults' nets again left 5 after four rounds
+and did not converge.
+Gate simulation failed 4 of 24 runs there on a bench fault that is fixed
+since (24 of 24 on the same netlists).
+The head's base top has been built a second time and repeats release
+1.1's databases through detailed routing (`runs/top-rebuild-2.rst`).
+No release run of 1.2 has been made.
 
 The figures that pass through the register files rest on their
 typical-only view (timing with a 10% derate, power scaled to 2 mW each),
@@ -108,7 +125,10 @@ Open:
   (unchanged since commit 018663d).
 - The figures through the register files are estimates, since the kit
   gives them a typical view only.
-- The head after release 1.1 has had no release run (see above).
+- Revision 2 is not signed off: the ECO's routing leaves corner and
+  end-of-line faults against kept wires (see above), and release 1.2's
+  run is still to come. Its base is the head's top, whose ECO stage may
+  swap held repeaters and has had no release run.
 - The weaknesses below, which the checks pass but which we list.
 
 ## Build and test
@@ -120,15 +140,17 @@ of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make -j 3 ci` | the test command: function checks, coverage and mutants of both levels, the partition through global placement with its early sign-off, the top's netlist with its early sign-off, the floorplan check with its bad case, and the port budget check on its bad inputs |
+| `make -j 3 ci` | the test command: function checks, coverage and mutants of both levels, the partition through global placement with its early sign-off, the top's netlist with its early sign-off, the floorplan check with its bad case, the port budget check on its bad inputs, and for revision 2 the lock, design and bench groups on the patched copy and the early sign-off of its synthesized netlist |
 | `make channel-gds channel-abstract` | the partition to GDS through clock tree, routing, the ECO (Vt swaps chosen on extracted wires and made on the routed database) and extraction, with its abstract and one timing view per corner |
 | `make top-gds` | the top to GDS with the H-tree and the same ECO (needs the partition's views and GDS) |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each level (the partition's beside the top's build, the top's beside the own checks, each on `SIGNOFF_CORES` cores), then the own checks below; fails at the end if any failed |
+| `make signoff` | both levels from a clean checkout to GDS, then revision 2 (ECO 1) on the top's routed database, `signoff run` on each level and on revision 2 (the partition's beside the top's build, the top's beside the ECO's build and the own checks, the ECO's beside its own checks, each on `SIGNOFF_CORES` cores), and the own checks of both revisions; fails at the end if any failed |
 | `make check-floorplan-final check-htree check-clock-tree flat-timing check-budgets check-cells check-latency check-scan check-four-state` | the own checks: floorplan and utilization, H-tree tap report, flat insertion and skew, flat timing across both levels at SS and FF in both modes, port budgets of every partition copy (maximum delays at SS, minimum at FF), hold-buffer and SLVT shares, latency, scan shift through all 18 chains, four-state reset simulation |
-| `make check-*-bad` | each own check on its bad input, which must fail |
+| `make signoff-checks-eco1` | the own checks on revision 2's routed top with the ECO's constraints (`check-floorplan-eco1 check-htree-eco1 check-clock-tree-eco1 flat-timing-eco1 check-budgets-eco1 check-cells-eco1 check-latency-eco1 check-scan-eco1 check-four-state-eco1 handoff-eco1`); the partition's own checks are not repeated |
+| `make handoff` | the hand-off folder: revision 1's top files, the partition's files, revision 2's top files in `revision2/` under the same names, and `manifest.txt` with each file's revision, checksum and sources |
+| `make check-*-bad` | each own check on its bad input, which must fail; `check-htree-bad-eco1`, `check-clock-tree-bad-eco1` and `handoff-check-bad-eco1` on revision 2's files |
 | `signoff run signoff/dpd_top.toml` | sign-off of a level; `--only` for groups, `-D build=DIR` for another build root, `-D channel_report=FILE` for the partition's whole run that the top's decks rely on |
 
-`.ci/run` installs each Debian package that it uses when its command is missing (Verilator and Icarus among them), stops with a message when one of the machine's own builds is missing (`signoff`, OpenROAD, or Yosys with `read_slang`), and calls `make -j 3 ci`, which took 13 minutes on a clean checkout alone (commit "Record top-route-6") and 17 minutes beside layout runs (commit "Revert the 100-ps slew limit ...").
+`.ci/run` installs each Debian package that it uses when its command is missing (Verilator and Icarus among them), stops with a message when one of the machine's own builds is missing (`signoff`, OpenROAD, or Yosys with `read_slang`), and calls `make -j 3 ci`, which took 13 minutes on a clean checkout alone (commit "Record top-route-6") and 17 minutes beside layout runs (commit "Revert the 100-ps slew limit ..."). Revision 2's parts (`ci-function-eco1 ci-eco1-early`) took 109 s by themselves on three cores from an empty build folder, beside layout runs: the patched synthesis 38 s, the lock, design and bench groups 98 s, the early check 66 s.
 
 ## Weaknesses
 
