@@ -1,13 +1,16 @@
 # CONTINUOUS INTEGRATION
 # Function checks of both levels, the partition through global placement with its early sign-off,
 # the top's synthesized netlist with its early sign-off, the floorplan check with its bad case, and the port
-# budget check on its test inputs.
+# budget check on its test inputs. Revision 2 adds its function checks on the patched copy and the early sign-off
+# of its synthesized netlist; its mutants run in make signoff only.
 CI := $(BUILD_ROOT)/ci
 SIGNOFF_CORES ?= 3
 
-.PHONY: ci ci-function-top ci-function-channel ci-channel-early ci-top-early ci-floorplan ci-floorplan-bad
+.PHONY: ci ci-function-top ci-function-channel ci-channel-early ci-top-early ci-floorplan ci-floorplan-bad \
+  ci-function-eco1 ci-eco1-early
 
-ci: ci-function-top ci-function-channel ci-channel-early ci-top-early ci-floorplan ci-floorplan-bad check-budgets-bad
+ci: ci-function-top ci-function-channel ci-channel-early ci-top-early ci-floorplan ci-floorplan-bad check-budgets-bad \
+  ci-function-eco1 ci-eco1-early
 	@echo "CI PASS"
 
 ci-function-top:
@@ -21,6 +24,13 @@ ci-channel-early: $(CH)/5_global_place.odb
 
 ci-top-early: $(TP)/1_synth.v
 	signoff run signoff/dpd_top.toml --early $(TP)/1_synth.v --out $(CI)/dpd_top.early
+
+ci-function-eco1: eco1-src
+	@$(eco1_source_check)
+	signoff run signoff/dpd_top_eco1.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI)/dpd_top_eco1
+
+ci-eco1-early: top-eco1-synth $(E1_FUNC_SDC) $(E1_SHIFT_SDC)
+	signoff run signoff/dpd_top_eco1.toml --early $(BUILD_ROOT)/dpd_top_eco1/1_synth.v --out $(CI)/dpd_top_eco1.early
 
 # The partition's floorplan at its target utilization, then its globally placed database with the
 # chains stitched

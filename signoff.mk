@@ -1,15 +1,17 @@
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command on each level, then the project's own
 # checks. A failing check does not stop the others; the target fails at the end if any failed.
-# The partition's sign-off runs beside the top's build, and the top's beside the own checks, each on
-# SIGNOFF_CORES of its own, so that neither sign-off run adds its time to the target's (the top's took
-# 45 minutes in make-signoff-3, most of it in DRC). Each writes to a log of its own, shown once it ends.
+# The partition's sign-off runs beside the top's build, the top's beside the ECO's build and the own checks,
+# and the ECO's beside the ECO's own checks, each on SIGNOFF_CORES of its own, so that no sign-off run adds
+# its time to the target's (the top's took 45 minutes in make-signoff-3, most of it in DRC). Each writes to a
+# log of its own, shown once it ends.
 SIGNOFF_CHECKS := check-floorplan-final check-htree check-clock-tree flat-timing check-budgets check-cells \
   check-latency check-scan check-four-state
-# The hand-off folder last, from the same databases and the flat run above, with the budget report as written
-SIGNOFF_CHECKS += handoff
+# Revision 1's hand-off last, from the same databases and the flat run above, with the budget report as written.
+# Revision 2's comes at the end of the ECO's own checks.
+SIGNOFF_CHECKS += handoff-revision1
 
-.PHONY: signoff signoff-channel signoff-top signoff-checks
+.PHONY: signoff signoff-channel signoff-top signoff-top-eco1 signoff-checks
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_ARGS ?=
@@ -20,6 +22,14 @@ SIGNOFF_FINAL := SCAN_CHANNEL_DB=$(CH)/10_final.odb SCAN_TOP_DB=$(TP)/9_final.od
 SIGNOFF_CHANNEL_RUN = signoff run signoff/$(CHANNEL).toml -D build=$(BUILD_ROOT) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 SIGNOFF_TOP_RUN = signoff run signoff/$(TOP).toml -D build=$(BUILD_ROOT) -D channel=$(CH) -j $(SIGNOFF_CORES) \
   $(SIGNOFF_ARGS)
+SIGNOFF_ECO1_RUN = signoff run signoff/$(TOP)_eco1.toml -D build=$(BUILD_ROOT) -D channel=$(CH) -j $(SIGNOFF_CORES) \
+  $(SIGNOFF_ARGS)
+
+# $(call run_checks,TARGETS) makes each target in turn on the final databases, and adds the name of each one
+# that fails to the shell's list in failed
+run_checks = for target in $(1); do \
+  $(MAKE) --no-print-directory $$target $(SIGNOFF_FINAL) || failed="$$failed $$target"; \
+  done
 
 signoff: $(CH)/$(CHANNEL).gds channel-abstract $(PLATFORM_LIB_DIR)/fakeregfile_64x64_2mw.lib
 	@failed=""; \
@@ -29,13 +39,21 @@ signoff: $(CH)/$(CHANNEL).gds channel-abstract $(PLATFORM_LIB_DIR)/fakeregfile_6
 	wait $$channel || failed="$$failed signoff-channel"; \
 	cat $(BUILD_ROOT)/signoff_channel.log; \
 	case "$$failed" in *top-gds*) echo "make signoff: failed:$$failed"; exit 1;; esac; \
-	echo "signoff-top, beside the own checks: $(BUILD_ROOT)/signoff_top.log"; \
+	echo "signoff-top, beside the ECO's build and the own checks: $(BUILD_ROOT)/signoff_top.log"; \
 	$(SIGNOFF_TOP_RUN) > $(BUILD_ROOT)/signoff_top.log 2>&1 & top=$$!; \
-	for target in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$target $(SIGNOFF_FINAL) || failed="$$failed $$target"; \
-	done; \
+	$(MAKE) --no-print-directory top-eco1-gds || failed="$$failed top-eco1-gds"; \
+	$(MAKE) --no-print-directory top-eco1-timing || failed="$$failed top-eco1-timing"; \
+	$(call run_checks,$(SIGNOFF_CHECKS)); \
 	wait $$top || failed="$$failed signoff-top"; \
 	cat $(BUILD_ROOT)/signoff_top.log; \
+	case "$$failed" in \
+	  *top-eco1-gds*) echo "signoff-top-eco1 and the ECO's own checks not run: the ECO's layout failed";; \
+	  *) echo "signoff-top-eco1, beside the ECO's own checks: $(BUILD_ROOT)/signoff_top_eco1.log"; \
+	    { $(eco1_source_check); $(SIGNOFF_ECO1_RUN); } > $(BUILD_ROOT)/signoff_top_eco1.log 2>&1 & eco=$$!; \
+	    $(call run_checks,$(ECO1_CHECKS)); \
+	    wait $$eco || failed="$$failed signoff-top-eco1"; \
+	    cat $(BUILD_ROOT)/signoff_top_eco1.log;; \
+	esac; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level and check passed"
 
@@ -44,6 +62,10 @@ signoff-channel: $(CH)/$(CHANNEL).gds
 
 signoff-top: $(TP)/$(TOP).gds
 	$(SIGNOFF_TOP_RUN)
+
+signoff-top-eco1: $(E1)/$(TOP).gds eco1-src
+	@$(eco1_source_check)
+	$(SIGNOFF_ECO1_RUN)
 
 # Floorplan, utilization, channels and chains on the routed databases
 .PHONY: check-floorplan-final

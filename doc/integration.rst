@@ -85,6 +85,15 @@ partition's SDC with the sign-off script sourced again.
      - ``read_back.txt``
      - ``handoff-check``
 
+Revision 2 (ECO 1, the specification, section Revisions) has top files
+of its own in ``revision2/``, under the names that revision 1's files
+have at the top of the folder.
+They come from the ECO's routed database and its own copy of the
+constraints, and are read back as above (``make handoff-check-eco1``).
+The partition's files serve both revisions.
+``manifest.txt`` lists every file with its revision, a checksum and the
+files that it was made from.
+
 The port budget report is written by ``make check-budgets``, which
 ``make signoff`` runs before the hand-off, and the hand-off carries it as
 the check wrote it, failing rows included.

@@ -4,6 +4,7 @@ CELLCHECK := $(BUILD_ROOT)/cellcheck
 CELLS_CHANNEL_DB ?= $(CH)/10_final.odb
 CELLS_TOP_DB ?= $(TP)/9_final.odb
 CELLS_BAD_SOURCE ?= $(CH)/5_global_place.odb
+LATENCY_CONFIG ?= signoff/$(TOP).toml
 LATENCY_OUT ?= $(CELLCHECK)/bench
 
 .PHONY: check-cells check-cells-bad check-latency check-latency-bad macro-power
@@ -28,7 +29,7 @@ check-cells-bad: $(CELLS_BAD_SOURCE)
 # The bench's workload run gives the latency; a failed bench run fails the check too
 check-latency:
 	status=0; \
-	signoff run signoff/$(TOP).toml --only bench -j $(SIGNOFF_CORES) --out $(LATENCY_OUT) || status=1; \
+	signoff run $(LATENCY_CONFIG) --only bench -j $(SIGNOFF_CORES) --out $(LATENCY_OUT) || status=1; \
 	tclsh scripts/check_latency.tcl "$(LATENCY_OUT)/bench/run.test=workload.log" $(LATENCY_OUT)/report.json || status=1; \
 	exit $$status
 
@@ -45,6 +46,7 @@ macro-power: $(PLATFORM_LIB_DIR)/fakeregfile_64x64_2mw.lib
 $(PLATFORM_LIB_DIR)/fakeregfile_64x64_2mw.lib: $(PLATFORM_LIB_DIR)/fakeregfile_64x64.lib scripts/macro_power.py
 	$(PYTHON_EXE) scripts/macro_power.py $< $@
 
-# Both sign-off configurations name the scaled view as the register file's Liberty
+# Every sign-off configuration names the scaled view as the register file's Liberty
 signoff-channel signoff-top ci-bench ci-function-top ci-function-channel ci-channel-early ci-top-early \
-  channel-early channel-early-global top-early top-early-synth check-latency: $(PLATFORM_LIB_DIR)/fakeregfile_64x64_2mw.lib
+  channel-early channel-early-global top-early top-early-synth check-latency \
+  signoff-top-eco1 ci-function-eco1 ci-eco1-early check-latency-eco1: $(PLATFORM_LIB_DIR)/fakeregfile_64x64_2mw.lib

@@ -9,14 +9,19 @@ FLAT_SLACK_FAILS ?= 0
 STA := sta -no_init -exit
 FLAT_TIME := /usr/bin/time -f "%e s %M kB"
 
-FLAT_ROUTED := $(and $(wildcard $(CH)/10_final.v),$(wildcard $(TP)/9_final.v))
+# Another routed top (an ECO's) is timed with FLAT_TOP_DIR set to its build folder and FLAT_SDC_DIR to its
+# constraints, which keep the base files' names
+FLAT_TOP_DIR ?= $(TP)
+FLAT_SDC_DIR ?= $(FLOW_ROOT)/constraints
+
+FLAT_ROUTED := $(and $(wildcard $(CH)/10_final.v),$(wildcard $(FLAT_TOP_DIR)/9_final.v))
 ifneq ($(FLAT_ROUTED),)
 FLAT_CHANNEL_NETLIST ?= $(CH)/10_final.v
-FLAT_TOP_NETLIST ?= $(TP)/9_final.v
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_DIR)/9_final.v
 FLAT_IDEAL_CLOCKS ?= 0
 # A corner's own file where the flow writes one, else the single extraction; a missing file stops the run
 flat_channel_spef = $(or $(firstword $(wildcard $(CH)/$(CHANNEL)_$(1).spef)),$(CH)/10_final.spef)
-flat_top_spef = $(or $(firstword $(wildcard $(TP)/$(TOP)_$(1).spef)),$(TP)/9_final.spef)
+flat_top_spef = $(or $(firstword $(wildcard $(FLAT_TOP_DIR)/$(TOP)_$(1).spef)),$(FLAT_TOP_DIR)/9_final.spef)
 else
 FLAT_CHANNEL_NETLIST ?= $(FLAT)/placed/$(CHANNEL).v
 FLAT_TOP_NETLIST ?= $(FLAT)/placed/$(TOP).v
@@ -24,7 +29,7 @@ FLAT_IDEAL_CLOCKS ?= 1
 endif
 
 FLAT_ENV = FLOW_ROOT=$(FLOW_ROOT) BUILD_ROOT=$(BUILD_ROOT) FLOW_HOME=$(FLOW_HOME) \
-  CHANNEL_NETLIST=$(FLAT_CHANNEL_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST)
+  CHANNEL_NETLIST=$(FLAT_CHANNEL_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) SDC_DIR=$(FLAT_SDC_DIR)
 FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-$(mode)-$(corner)))
 CLOCK_TREE_RUNS := $(foreach corner,$(FLAT_CORNERS),clock-tree-$(corner))
 

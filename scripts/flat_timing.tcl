@@ -101,8 +101,22 @@ set clock_note [expr {$clock_tree_built ? "propagated clocks" : "IDEAL CLOCKS: n
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
-read_sdc $::env(FLOW_ROOT)/constraints/dpd_top.$mode.sdc
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "$::env(FLOW_ROOT)/constraints"}]
+set sdc_file $sdc_dir/dpd_top.$mode.sdc
+read_sdc $sdc_file
 if {$clock_tree_built} { set_propagated_clock [all_clocks] }
+
+# The boundary report below takes its uncertainties from the base file, so another file must keep them
+proc uncertainties {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  return [regexp -all -inline -line {^set_clock_uncertainty .*$} $text]
+}
+set base_sdc $::env(FLOW_ROOT)/constraints/dpd_top.$mode.sdc
+if {[uncertainties $sdc_file] ne [uncertainties $base_sdc]} {
+  error "$sdc_file sets other clock uncertainties than $base_sdc"
+}
 
 # The register files sit only in the partitions, so the top's constraints leave out their derate
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
@@ -155,7 +169,8 @@ proc worst {delay selection} {
 # Setup at the slow corner only; hold at every corner
 set sides [expr {$corner eq "SS" ? {setup max hold min} : {hold min}}]
 set title "Flat timing, $mode mode, $corner corner"
-set summary [list $title "netlists: $::env(CHANNEL_NETLIST) (8 copies), $::env(TOP_NETLIST)" $parasitics_note $clock_note ""]
+set summary [list $title "netlists: $::env(CHANNEL_NETLIST) (8 copies), $::env(TOP_NETLIST)" $parasitics_note \
+  "constraints: $sdc_file" $clock_note ""]
 lappend summary [format "%-28s %12s %12s  %s" class setup_ps hold_ps "worst endpoints"]
 set misses {}
 set worst_hop {}
