@@ -273,8 +273,11 @@ setup, by up to 43.2 ps, behind an unbuffered top wire into a partition.
        net is a special net with its exact shapes, and only their wiring
        goes back. New cells are placed where no kept M2 wire covers them,
        after a first trial left one short on a pin under such a wire.
-     - the ECO's sign-off ``frozen`` check and its ``nets_rerouted``
-       goal, run eco1-probe-1
+       Open: that router applies no corner or end-of-line spacing to the
+       special nets, and sign-off's routing check found 37 such faults;
+       routing the faults' nets again in rounds left 5 after four.
+     - the ECO's sign-off ``frozen`` check (passed) and its routing check
+       (failed), run eco1-probe-1
    * - DR-25
      - Muting while a channel drains cuts the end of every burst: the
        samples still in the pipeline (up to 20) leave the pins after
