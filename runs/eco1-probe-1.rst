@@ -160,3 +160,49 @@ Tried next, and not finished in this session: the kept nets held as
 regular nets with their wires and no guides (special only while global
 routing runs), so that the router reads them as routing it must keep and
 holds its full rules to them.
+
+Own checks of trial 3
+---------------------
+
+``make signoff-checks-eco1`` on trial 3's database (the one whose sign-off
+found the routing faults), 3 cores, 3,662 s: every check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release 1.1 (before)
+     - trial 3 (after)
+   * - clock tree, SS: insertion / skew
+     - 479.0 / 99.4 ps
+     - 479.0 / 99.4 ps
+   * - clock tree, FF: insertion / skew
+     - 310.8 / 66.1 ps
+     - 310.8 / 66.1 ps
+   * - H-tree tap spread, SS and FF
+     - 5.0 ps
+     - 5.0 ps
+   * - flat timing
+     - setup +12.2 ps; hold +1.8 ps at FF
+     - setup +12.2 ps (+16.1 ps inside the top, at ``response_rdata[1]``);
+       hold +15.8 ps at SS, +1.8 ps at FF
+   * - port budgets
+     - 0 of 88 rows over
+     - 0 of 88 rows over
+   * - hold buffers, SLVT share (top)
+     - 6.99%, 7.87%
+     - 6.96%, 7.86%
+   * - latency
+     - 20 cycles
+     - 20 cycles
+   * - scan shift
+     - 18 chains; 2,090 and 104 flip-flops in chains 16 and 17
+     - 18 chains; 2,098 and 120
+   * - four-state (RTL), hand-off read-back
+     - pass
+     - pass
+
+The hand-off folder of that run took the base top's GDS for revision 2,
+since the trial's GDS was written elsewhere; the four-state simulation runs
+on the RTL only, as for revision 1 (the top's netlist would take about an
+hour in Icarus), and gate simulation from random starts is sign-off's.
