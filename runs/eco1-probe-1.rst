@@ -206,3 +206,11 @@ The hand-off folder of that run took the base top's GDS for revision 2,
 since the trial's GDS was written elsewhere; the four-state simulation runs
 on the RTL only, as for revision 1 (the top's netlist would take about an
 hour in Icarus), and gate simulation from random starts is sign-off's.
+
+A further trial in the scratch session, on the head's top, lengthened every
+kept wire on M2 and above by 20 nm at both ends (the corner spacing), so
+that the router would keep its line ends clear of the kept ones. The
+router then read end-of-line faults against the kept shapes, 569 after its
+first pass, and ended its 24 passes with 7 it could not clear, between two
+routed nets (``_00750_``, ``_01039_``) and the lengthened ends of two kept
+ones. It was not spliced or checked further.
