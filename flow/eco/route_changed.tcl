@@ -22,7 +22,12 @@ if {![dict size $changed]} { error "no changed net in $::env(CHANGED_NETS)" }
 
 # HELD NETS
 # Each shape of a held net's wire becomes a special box: a via at its origin, a wire or patch as its
-# rectangle. The wire goes, and the net turns special, so the router leaves it alone.
+# rectangle. The wire goes, and the net turns special, so the router leaves it alone. The boxes are of
+# shape type COREWIRE: the router reads a special box of type NONE as a path whose ends extend by half its
+# width past the rectangle, so that it saw each held line end 9 nm (M2) beyond where it is, kept its own
+# line ends clear of those phantom ends, and left the corner-spacing and end-of-line faults against the
+# real ones that sign-off's routing check found on release 1.1's top. Any other type is read as the
+# rectangle itself; COREWIRE is one that the global router and the pin access treat like any other.
 proc hold_net {net} {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -39,10 +44,10 @@ proc hold_net {net} {
           if {$via eq "NULL"} { set via [$shape getVia] }
           set origin [$via getBBox]
           odb::dbSBox_create $swire $via \
-            [expr {[$shape xMin] - [$origin xMin]}] [expr {[$shape yMin] - [$origin yMin]}] NONE
+            [expr {[$shape xMin] - [$origin xMin]}] [expr {[$shape yMin] - [$origin yMin]}] COREWIRE
         } else {
           odb::dbSBox_create $swire [$shape getTechLayer] \
-            [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] COREWIRE
         }
       }
     }
