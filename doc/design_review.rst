@@ -273,11 +273,14 @@ setup, by up to 43.2 ps, behind an unbuffered top wire into a partition.
        net is a special net with its exact shapes, and only their wiring
        goes back. New cells are placed where no kept M2 wire covers them,
        after a first trial left one short on a pin under such a wire.
-       Open: that router applies no corner or end-of-line spacing to the
-       special nets, and sign-off's routing check found 37 such faults;
-       routing the faults' nets again in rounds left 5 after four.
-     - the ECO's sign-off ``frozen`` check (passed) and its routing check
-       (failed), run eco1-probe-1
+       The held shapes are boxes of shape type COREWIRE, which the router
+       reads as they are: as type NONE it read each held line end half a
+       width too long, and sign-off's routing check found 37 corner and
+       end-of-line faults (eco1-probe-1). The router's own check around
+       the routed nets sends each remaining fault's nets round again.
+     - the ECO's sign-off ``frozen`` check (passed in both runs) and its
+       routing check (failed in eco1-probe-1; passed in eco1-probe-2, on
+       the head's top, after two rounds)
    * - DR-25
      - Muting while a channel drains cuts the end of every burst: the
        samples still in the pipeline (up to 20) leave the pins after

@@ -1105,11 +1105,16 @@ one that revision 1's sign-off judges:
   guides (top-probe-5), so the changed nets are routed in a scratch copy
   read from the DEF, in which every other net is a special net with its
   exact shapes, and their wiring is then added to the ECO database.
-  The router applies no corner or end-of-line spacing against special
-  nets, so its rule check then runs around the routed nets on the spliced
-  layout, and the nets of each fault that touches a routed net or a new
-  cell are routed again the same way, in rounds (eco1-probe-1: 43 faults
-  after the first round, 15 after the second).
+  The held shapes are special boxes of shape type COREWIRE: the router
+  reads a box of type NONE as a path whose ends reach half a width past
+  the rectangle, and then kept its line ends clear of ends that are not
+  there (eco1-probe-1: 43 corner-spacing and end-of-line faults after
+  the first round).
+  The router's rule check then runs around the routed nets on the
+  spliced layout, and the nets of each fault that touches a routed net
+  or a new cell are routed again the same way, in rounds (eco1-probe-2,
+  on the head's top: 11 faults after the first round, none after the
+  second, with 3 kept nets taken along as the faults' partners).
 - Timing: extraction, both corners in both modes; a violation is fixed
   on the new cells only (size, Vt, hold buffer).
 - The ``[frozen]`` table of the ECO's sign-off keeps ports, pins, pin

@@ -185,15 +185,28 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["g_channel*.u_peak_monitor.mute_request$*", "u_reg_port.u_trip_sync.stage1*", "u_reg_port.trip_copy*"]
 reason = "the clock tree keeps its cells and places and gains the ECO's 24 new flip-flops as sinks: the mute requests on clk, the alarm's synchronizer on reg_clk"
 
+# Targets of the ECO, from the netlist difference between revision 1's and revision 2's synthesis (the
+# specification, section Revisions): no start cell moves.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
+# 56 cells: 24 flip-flops (8 mute requests, and the two 8-bit stages of the alarm's new trip synchronizer),
+# 8 OR4 for the mute requests' next state, 8 INVx3 crossing drivers, 8 inverters between synchronizer stages
+# (the scan flip-flop gives only QN), 1 inverter for a true copy of channel 6's state[0], 6 ID gates, and
+# 1 BUFx4 repeater on the one crossing over 150 um. eco1-probe-2 added exactly these.
 [[goal]]
 figure = "cells_added"
+max = 56
 
+# The change leaves no cell without a load, so none goes
 [[goal]]
 figure = "cells_removed"
+max = 0
 
+# The netlist difference changes 143 nets (new nets, and nets that gain or lose a pin: clock leaves, scan links,
+# the alarm and ID gates' inputs). The routing rounds may take kept nets along where they share a rule fault
+# with a routed net: 3 in eco1-probe-2 (146 in all). The bound allows 7 such nets, 5% of the difference.
 [[goal]]
 figure = "nets_rerouted"
+max = 150

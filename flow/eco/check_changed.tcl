@@ -1,7 +1,8 @@
 # The router's own rule check around the nets that the ECO routed, on the spliced layout, where every net is a
-# regular one again. In the scratch session the router kept its new wires apart from the held nets' shapes
-# but did not apply corner and end-of-line spacing to them: on release 1.1's top it left 37 such faults,
-# which sign-off's routing check found. Each net of a fault is written to VIOLATION_NETS, to be routed again.
+# regular one again. In the scratch session the router sees the held nets only as special shapes, and its own
+# check there does not see every fault that the same rules find between regular nets: on the head's top, 11
+# corner-spacing and end-of-line faults after the first round (eco1-probe-2; 43 while the held line ends were
+# read half a width long). Each net of a fault is written to VIOLATION_NETS, to be routed again.
 source $::env(FLOW_ROOT)/common/platform.tcl
 
 read_db $::env(INPUT_DB)
@@ -74,7 +75,8 @@ set ours 0
 set index 0
 # From round NEIGHBOUR_ROUND on, kept nets whose wires pass this close to a fault on its layer go round too,
 # so that the router sees them as its own and holds the corner and end-of-line rules to them. With only the
-# faults' nets, the head's top went from 43 faults to 15, 6 and 5, each new one against the next kept wire.
+# faults' nets, the head's top went from 43 faults to 15, 6 and 5, each new one against the next kept wire, while
+# the held line ends were read half a width long; with their true ends, two rounds sufficed (eco1-probe-2).
 # From the first round, at 1 um on every layer, 43 faults took 1,042 kept nets.
 set reach [dbu 0.5]
 set neighbours [expr {$::env(ROUND) >= $::env(NEIGHBOUR_ROUND)}]
