@@ -2,9 +2,10 @@
 # Every level from a clean checkout to GDS, the sign-off command on each level, then the project's own
 # checks. A failing check does not stop the others; the target fails at the end if any failed.
 # The partition's sign-off runs beside the top's build, the top's beside the ECO's build and the own checks,
-# and the ECO's beside the ECO's own checks, each on SIGNOFF_CORES of its own, so that no sign-off run adds
-# its time to the target's (the top's took 45 minutes in make-signoff-3, most of it in DRC). Each writes to a
-# log of its own, shown once it ends.
+# and the ECO's from the end of the ECO's build beside the own checks of both revisions, each on SIGNOFF_CORES
+# of its own, so that no sign-off run adds its time to the target's (the top's took 45 minutes in
+# make-signoff-3, most of it in DRC, and 81 in release-1.1). Each writes to a log of its own, shown once it
+# ends.
 SIGNOFF_CHECKS := check-floorplan-final check-htree check-clock-tree flat-timing check-budgets check-cells \
   check-latency check-scan check-four-state
 # Revision 1's hand-off last, from the same databases and the flat run above, with the budget report as written.
@@ -43,17 +44,17 @@ signoff: $(CH)/$(CHANNEL).gds channel-abstract $(PLATFORM_LIB_DIR)/fakeregfile_6
 	$(SIGNOFF_TOP_RUN) > $(BUILD_ROOT)/signoff_top.log 2>&1 & top=$$!; \
 	$(MAKE) --no-print-directory top-eco1-gds || failed="$$failed top-eco1-gds"; \
 	$(MAKE) --no-print-directory top-eco1-timing || failed="$$failed top-eco1-timing"; \
-	$(call run_checks,$(SIGNOFF_CHECKS)); \
-	wait $$top || failed="$$failed signoff-top"; \
-	cat $(BUILD_ROOT)/signoff_top.log; \
+	eco=""; \
 	case "$$failed" in \
 	  *top-eco1-gds*) echo "signoff-top-eco1 and the ECO's own checks not run: the ECO's layout failed";; \
-	  *) echo "signoff-top-eco1, beside the ECO's own checks: $(BUILD_ROOT)/signoff_top_eco1.log"; \
-	    { $(eco1_source_check); $(SIGNOFF_ECO1_RUN); } > $(BUILD_ROOT)/signoff_top_eco1.log 2>&1 & eco=$$!; \
-	    $(call run_checks,$(ECO1_CHECKS)); \
-	    wait $$eco || failed="$$failed signoff-top-eco1"; \
-	    cat $(BUILD_ROOT)/signoff_top_eco1.log;; \
+	  *) echo "signoff-top-eco1, beside the own checks of both revisions: $(BUILD_ROOT)/signoff_top_eco1.log"; \
+	    { $(eco1_source_check); $(SIGNOFF_ECO1_RUN); } > $(BUILD_ROOT)/signoff_top_eco1.log 2>&1 & eco=$$!;; \
 	esac; \
+	$(call run_checks,$(SIGNOFF_CHECKS)); \
+	if [ -n "$$eco" ]; then $(call run_checks,$(ECO1_CHECKS)); fi; \
+	wait $$top || failed="$$failed signoff-top"; \
+	cat $(BUILD_ROOT)/signoff_top.log; \
+	if [ -n "$$eco" ]; then wait $$eco || failed="$$failed signoff-top-eco1"; cat $(BUILD_ROOT)/signoff_top_eco1.log; fi; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level and check passed"
 
