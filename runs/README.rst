@@ -434,3 +434,12 @@ so every figure that passes through them is an estimate.
      - not read
      - not read
      - every stage database byte-identical through the top's detailed route; the top's ECO stage differs, as its script does
+   * - `eco1-probe-2 <eco1-probe-2.rst>`_
+     - dpd_top revision 2 (ECO 1)
+     - the ECO through make on the head's base top (top-rebuild-2's build), the held shapes read as drawn; sign-off and own checks
+     - +5.4 func SS (scan input, as in the base); +16.0 on the new cells' paths
+     - 0
+     - +1.8 FF (as in the base); +3.7 on the new cells' paths
+     - not applicable (146 nets routed in two rounds)
+     - sign-off's routing and DRC checks pass; the run's verdict failed only on the pending row then listed and on the record row that a release run writes
+     - 56 new cells, no start cell moved or removed

@@ -34,20 +34,22 @@ Its RTL, model and bench changes are patches in `eco/` that make applies
 to a copy, and `make top-eco1` builds it as a scripted ECO on the base
 top's routed database, with its own sign-off configuration
 (`signoff/dpd_top_eco1.toml`).
-On release 1.1's top, the ECO's sign-off run passed the frozen table
-(no start cell moved), equivalence with the patched synthesis and the
-patched RTL, crossings, slack in both modes, electrical, LVS, power, IR,
-bench, coverage and mutants (29 of 30), and failed the routing check: 37
-corner and end-of-line faults between the ECO's new wires and kept ones
-(`runs/eco1-probe-1.rst`).
-The ECO routes its changed nets in a scratch session in which the kept
-nets are special nets, and the router does not apply those two rules to
-them; rounds that route the faults' nets again left 5 after four rounds
-and did not converge.
-Gate simulation failed 4 of 24 runs there on a bench fault that is fixed
-since (24 of 24 on the same netlists).
-The head's base top has been built a second time and repeats release
-1.1's databases through detailed routing (`runs/top-rebuild-2.rst`).
+On the head's base top (a second build, `runs/top-rebuild-2.rst`), the
+ECO added 56 cells, moved and removed none, and routed 146 nets again in
+two rounds (`runs/eco1-probe-2.rst`). Its sign-off run passed every check
+but two: `routing` failed only because its pending row was still listed
+(the row is gone since), and `record` wants the row of `runs/signoff.csv`
+that release 1.2's `--record` run writes. Its rules passed, DRC and LVS
+among them, and so did the frozen table, equivalence with the patched
+synthesis and the patched RTL, crossings, slack in both modes (setup
++5.4 ps, hold +1.8 ps, both on scan inputs as in the base), gate
+simulation (24 of 24), bench and mutants; every own check passed on the
+ECO's top, with the clock tree's figures unchanged.
+On release 1.1's top (`runs/eco1-probe-1.rst`) the routing check had
+found 37 corner and end-of-line faults between new and kept wires: in
+the scratch session that routes the changed nets, the kept nets' shapes
+were special boxes that the router read half a width longer at each end
+than they are. The boxes now have a shape type that it reads as drawn.
 No release run of 1.2 has been made.
 
 The figures that pass through the register files rest on their
@@ -125,10 +127,9 @@ Open:
   (unchanged since commit 018663d).
 - The figures through the register files are estimates, since the kit
   gives them a typical view only.
-- Revision 2 is not signed off: the ECO's routing leaves corner and
-  end-of-line faults against kept wires (see above), and release 1.2's
-  run is still to come. Its base is the head's top, whose ECO stage may
-  swap held repeaters and has had no release run.
+- Revision 2 is not signed off: release 1.2's run is still to come. Its
+  base is the head's top, whose ECO stage may swap held repeaters and has
+  had no release run.
 - The weaknesses below, which the checks pass but which we list.
 
 ## Build and test
