@@ -204,3 +204,46 @@ the ECO's top.
    * - other ports
      - +152.6 / +152.4
      - +12.6 / +11.4
+
+Four-state simulation of the routed netlist
+-------------------------------------------
+
+The bench of ``check-four-state-eco1`` (patched copy, scenarios
+``disabled``, ``enabled`` and ``resets``) on the ECO's routed top netlist in
+Icarus, with the top's cells from the final database (fill and taps as
+empty cells, each cell's logic from its Liberty function), the partitions
+as their RTL and the register files as their model; now ``make
+check-four-state-routed-eco1``. The bench reads the partitions'
+``write_dropped`` at their ports since this probe, which the RTL and the
+netlist both have (the RTL run passes as before, and fails on its bad
+input, ``FOUR_STATE_FAULT``). Each scenario took 15 to 40 s.
+
+- ``disabled`` (no register write): pass, 599 cycles.
+- ``enabled`` and ``resets``: fail. The first register write, at 15.5 ns,
+  gets ``reg_ack`` and ``reg_error`` unknown; in ``resets`` a later write,
+  after a main reset alone, is acknowledged after 10 ``reg_clk`` edges.
+- Revision 1's routed top netlist (the head's base top) fails ``enabled``
+  the same way.
+
+Cause, traced back from ``ready`` in a dump of the top's nets: both resets
+start at time zero and last their minimum lengths, so the main reset ends
+first (16 ``clk`` cycles against 4 ``reg_clk`` cycles). The main domain's
+register executor then waits in its recovery state for ``!request_sync &&
+reset_seen_sync``, and those synchronizers still carry the register
+domain's ``request`` and ``reset_seen`` flip-flops from before their own
+reset: unknown in simulation. The RTL reads an unknown ``if`` condition
+as false and waits until the register reset has set the levels; the gates
+carry the unknown into ``ready`` and the state register, which keep it
+until the next main reset.
+
+In silicon those flip-flops hold some value before the register reset. If
+the synchronized ``reset_seen`` is 1 with no request, the executor leaves
+recovery at once with ``ready`` high, and the register domain, once out of
+reset, sets ``reset_seen`` to the inverse of the synchronized ``ready``, 0,
+so that requests start. If it is 0, the executor waits, and the register
+domain sets ``reset_seen`` to 1 after its reset, which ends the recovery.
+A request level of 1 only delays the exit until the register reset clears
+it. Both synchronizers are two-flop ones, so either value is a clean
+level. This is reasoning, not a simulation with definite start values of
+those flip-flops; the check stays as it is, outside ``make signoff``, and
+its failure is listed in the README.

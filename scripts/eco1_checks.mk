@@ -84,3 +84,21 @@ eco1_source_check = test -d $(ECO1_SRC) -a "$$(realpath $(ECO1_SRC))" = "$$(real
 check-latency-eco1: eco1-src
 	@$(eco1_source_check)
 	$(MAKE) --no-print-directory check-latency LATENCY_CONFIG=signoff/$(TOP)_eco1.toml LATENCY_OUT=$(CELLCHECK)/bench_eco1
+
+# FOUR-STATE RESET SIMULATION OF THE ROUTED NETLIST
+# The bench and scenarios of check-four-state-eco1 on the ECO's routed top netlist: the top's cells from the
+# final database (fill and taps as empty cells), each cell's logic from its Liberty function, the partitions as
+# their RTL (the partition is the same in both revisions) and the register files as their model. It is not among
+# the checks that make signoff runs: on the routed netlist the first register write after power-up leaves the
+# register port's acknowledge unknown, because the main domain leaves its reset first and samples the register
+# domain's handshake levels before their reset (eco1-probe-2; the README lists it).
+E1_FOUR_STATE = $(abspath $(SIM))/four_state_eco1/dpd_top_routed
+
+.PHONY: check-four-state-routed-eco1
+check-four-state-routed-eco1: $(ECO1_PATCHED) $(E1)/9_final.v | $(PLATFORM_LIBS)
+	@mkdir -p $(E1_FOUR_STATE)
+	cp $(E1)/9_final.v $(E1_FOUR_STATE)/dpd_top.sv
+	scripts/scan/cell_models.sh $(E1_FOUR_STATE)/combinational_cells.v
+	cd $(ECO1_SRC) && FOUR_STATE_REPLACE=$(E1_FOUR_STATE)/dpd_top.sv FOUR_STATE_TIME_LIMIT=1200 \
+	  $(CURDIR)/scripts/four_state.sh dpd_top $(E1_FOUR_STATE) disabled enabled resets -- \
+	  $(E1_FOUR_STATE)/combinational_cells.v

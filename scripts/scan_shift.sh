@@ -12,7 +12,6 @@ netlists=("$@")
 threads=${NUM_THREADS:-4}
 time_limit=${SCAN_TIME_LIMIT:-1200}
 seeds=${SCAN_SEEDS:-"1 2"}
-platform_lib=${BUILD_ROOT:-build}/platform/lib
 
 fail() {
   echo "SCAN SHIFT FAIL: $level: $*"
@@ -48,15 +47,8 @@ echo "trace $(( $(date +%s) - start )) s"
 # CELL MODELS
 # Combinational cells come from their Liberty functions, at any one corner.
 start=$(date +%s)
-liberty=()
-for vt in LVT RVT SLVT; do
-  for group in AO_${vt}_TT_nldm_211120 INVBUF_${vt}_TT_nldm_220122 OA_${vt}_TT_nldm_211120 SIMPLE_${vt}_TT_nldm_211120; do
-    [[ -s $platform_lib/asap7sc7p5t_$group.lib ]] || fail "missing $platform_lib/asap7sc7p5t_$group.lib (make platform)"
-    liberty+=("read_liberty $platform_lib/asap7sc7p5t_$group.lib;")
-  done
-done
-TMPDIR=/tmp timeout 300 yosys -q -p "${liberty[*]} write_verilog -noattr $out/combinational_cells.v" \
-  > "$out"/models.log 2>&1 || fail "cell models failed, see $out/models.log"
+scripts/scan/cell_models.sh "$out"/combinational_cells.v > "$out"/models.log 2>&1 \
+  || { tail -3 "$out"/models.log; fail "cell models failed, see $out/models.log"; }
 
 # COMPILE
 rm -rf "$out"/obj

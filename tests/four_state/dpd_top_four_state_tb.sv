@@ -65,12 +65,17 @@ module dpd_top_four_state_tb;
   );
 
   // CONTROL OUTPUTS
-  // The partitions' out_valid and write_dropped are watched inside the top as well as the pins. The
-  // scan outputs are not control outputs in functional mode and are only reported.
+  // The partitions' out_valid and write_dropped are watched inside the top as well as the pins, at the
+  // partitions' ports, which the top's RTL and its routed netlist both have. The scan outputs are not control
+  // outputs in functional mode and are only reported.
   logic [7:0] partition_valid;
+  logic [7:0] write_dropped;
   assign partition_valid = {dut.u_channel7.out_valid, dut.u_channel6.out_valid, dut.u_channel5.out_valid,
                             dut.u_channel4.out_valid, dut.u_channel3.out_valid, dut.u_channel2.out_valid,
                             dut.u_channel1.out_valid, dut.u_channel0.out_valid};
+  assign write_dropped = {dut.u_channel7.write_dropped, dut.u_channel6.write_dropped, dut.u_channel5.write_dropped,
+                          dut.u_channel4.write_dropped, dut.u_channel3.write_dropped, dut.u_channel2.write_dropped,
+                          dut.u_channel1.write_dropped, dut.u_channel0.write_dropped};
 
   // Reduction XOR, since this Icarus misreads $isunknown of a concatenation
   function automatic bit is_unknown(input logic [63:0] value);
@@ -100,11 +105,11 @@ module dpd_top_four_state_tb;
       check_known("pa_mute", pa_mute);
       check_known("alarm", alarm);
       check_known("ch_out_valid", out_valid);
-      check_known("write_dropped", dut.write_dropped);
+      check_known("write_dropped", write_dropped);
       check_known("partition out_valid", partition_valid);
       if (is_unknown(scan_out)) scan_unknown++;
       if (out_valid !== '0) valid_seen++;
-    end else if (is_unknown({reg_ack, reg_error, pa_mute, out_valid, dut.write_dropped, partition_valid})) begin
+    end else if (is_unknown({reg_ack, reg_error, pa_mute, out_valid, write_dropped, partition_valid})) begin
       unknown_in_reset++;
     end
   end
@@ -112,7 +117,7 @@ module dpd_top_four_state_tb;
   // Before the first clock edge, to show the all-unknown start
   initial begin
     #0.2;
-    unknown_at_start = is_unknown({reg_ack, reg_error, pa_mute, out_valid, dut.write_dropped, partition_valid});
+    unknown_at_start = is_unknown({reg_ack, reg_error, pa_mute, out_valid, write_dropped, partition_valid});
   end
 
   // REGISTER WRITE

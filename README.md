@@ -147,6 +147,7 @@ of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make signoff` | both levels from a clean checkout to GDS, then revision 2 (ECO 1) on the top's routed database, `signoff run` on each level and on revision 2 (the partition's beside the top's build, the top's beside the ECO's build and the own checks, the ECO's beside its own checks, each on `SIGNOFF_CORES` cores), and the own checks of both revisions; fails at the end if any failed |
 | `make check-floorplan-final check-htree check-clock-tree flat-timing check-budgets check-cells check-latency check-scan check-four-state` | the own checks: floorplan and utilization, H-tree tap report, flat insertion and skew, flat timing across both levels at SS and FF in both modes, port budgets of every partition copy (maximum delays at SS, minimum at FF), hold-buffer and SLVT shares, latency, scan shift through all 18 chains, four-state reset simulation |
 | `make signoff-checks-eco1` | the own checks on revision 2's routed top with the ECO's constraints (`check-floorplan-eco1 check-htree-eco1 check-clock-tree-eco1 flat-timing-eco1 check-budgets-eco1 check-cells-eco1 check-latency-eco1 check-scan-eco1 check-four-state-eco1 handoff-eco1`); the partition's own checks are not repeated |
+| `make check-four-state-routed-eco1` | the four-state reset simulation of `check-four-state-eco1` on revision 2's routed top netlist, with the partitions as RTL; not part of `make signoff`, since it fails at the first register write after power-up (see Weaknesses) |
 | `make handoff` | the hand-off folder: revision 1's top files, the partition's files, revision 2's top files in `revision2/` under the same names, and `manifest.txt` with each file's revision, checksum and sources |
 | `make check-*-bad` | each own check on its bad input, which must fail; `check-htree-bad-eco1`, `check-clock-tree-bad-eco1` and `handoff-check-bad-eco1` on revision 2's files |
 | `signoff run signoff/dpd_top.toml` | sign-off of a level; `--only` for groups, `-D build=DIR` for another build root, `-D channel_report=FILE` for the partition's whole run that the top's decks rely on |
@@ -157,6 +158,22 @@ of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 What the checks pass but show, or what we found by reasoning:
 
+- The four-state reset simulation on revision 2's routed top netlist
+  (`make check-four-state-routed-eco1`: the top's cells from the final
+  database, the partitions as RTL) fails in two of its three scenarios,
+  and so does revision 1's routed netlist: the first register write after
+  power-up gets an unknown `reg_ack` and `reg_error`. The main reset ends
+  first, and the main domain's recovery state then samples the register
+  domain's handshake levels (`reset_seen`, the request) through their
+  synchronizers before the register reset has set them. The RTL reads the
+  unknown condition as false and waits; the gates carry it into the state
+  register, where it stays until the next main reset (a later write in the
+  same run, after a main reset, is acknowledged). In silicon those levels
+  hold some value before their reset, and either value leads the
+  recovery state to its end once the register reset has passed
+  (runs/eco1-probe-2.rst gives the reasoning). The check stays as it is,
+  outside `make signoff`, and its failure is listed here; the scenario
+  without register writes passes.
 - The partition's second write guard (a write to a page that a sample is
   still reading) and the clearing of its valid pipeline when its clock
   restarts are never reached from the top's pins. The partition's own bench
