@@ -152,7 +152,7 @@ of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make check-*-bad` | each own check on its bad input, which must fail; `check-htree-bad-eco1`, `check-clock-tree-bad-eco1` and `handoff-check-bad-eco1` on revision 2's files |
 | `signoff run signoff/dpd_top.toml` | sign-off of a level; `--only` for groups, `-D build=DIR` for another build root, `-D channel_report=FILE` for the partition's whole run that the top's decks rely on |
 
-`.ci/run` installs each Debian package that it uses when its command is missing (Verilator and Icarus among them), stops with a message when one of the machine's own builds is missing (`signoff`, OpenROAD, or Yosys with `read_slang`), and calls `make -j 3 ci`, which took 13 minutes on a clean checkout alone (commit "Record top-route-6") and 17 minutes beside layout runs (commit "Revert the 100-ps slew limit ..."). Revision 2's parts (`ci-function-eco1 ci-eco1-early`) took 109 s by themselves on three cores from an empty build folder, beside layout runs: the patched synthesis 38 s, the lock, design and bench groups 98 s, the early check 66 s. The whole of `.ci/run` on a clean clone of commit 84db01f, with an empty home folder, ended with CI PASS after 15 minutes (913 s).
+`.ci/run` installs each Debian package that it uses when its command is missing (Verilator and Icarus among them), stops with a message when one of the machine's own builds is missing (`signoff`, OpenROAD, or Yosys with `read_slang`), and calls `make -j 3 ci`, which took 13 minutes on a clean checkout alone (commit "Record top-route-6") and 17 minutes beside layout runs (commit "Revert the 100-ps slew limit ..."). Revision 2's parts (`ci-function-eco1 ci-eco1-early`) took 109 s by themselves on three cores from an empty build folder, beside layout runs: the patched synthesis 38 s, the lock, design and bench groups 98 s, the early check 66 s. The whole of `.ci/run` on a clean clone of commit 84db01f, with an empty home folder, ended with CI PASS after 15 minutes (913 s), and on one of commit cd09c50 after 19 minutes (1,141 s), beside two sign-off runs and the own checks.
 
 ## Weaknesses
 
