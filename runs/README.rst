@@ -443,3 +443,12 @@ so every figure that passes through them is an estimate.
      - not applicable (146 nets routed in two rounds)
      - sign-off's routing and DRC checks pass; the run's verdict failed only on the pending row then listed and on the record row that a release run writes
      - 56 new cells, no start cell moved or removed
+   * - `make-signoff-4 <make-signoff-4.rst>`_
+     - dpd_channel, dpd_top, dpd_top revision 2 (ECO 1)
+     - make signoff on the head's built top (only the ECO's routing built again); a rehearsal, not a release
+     - partition +12.1, top +5.5, ECO +5.4 (sign-off, SS)
+     - 0
+     - partition +2.4, top +1.8, ECO +1.8 (sign-off, FF)
+     - not applicable
+     - SIGNOFF PASS on all three configurations; every own check passed
+     - ECO: 56 cells added, none moved or removed, 146 nets routed again

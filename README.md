@@ -45,6 +45,12 @@ synthesis and the patched RTL, crossings, slack in both modes (setup
 +5.4 ps, hold +1.8 ps, both on scan inputs as in the base), gate
 simulation (24 of 24), bench and mutants; every own check passed on the
 ECO's top, with the clock tree's figures unchanged.
+A rehearsal of `make signoff` on the same build (`runs/make-signoff-4.rst`,
+not a release run: the build was not made afresh by it) then gave SIGNOFF
+PASS for `dpd_channel`, `dpd_top` (the head's base top, which no release
+run has judged yet) and `dpd_top_eco1`, with the ECO's goals met (56 cells
+added of at most 56, none moved or removed, 146 nets routed again of at
+most 150).
 On release 1.1's top (`runs/eco1-probe-1.rst`) the routing check had
 found 37 corner and end-of-line faults between new and kept wires: in
 the scratch session that routes the changed nets, the kept nets' shapes
