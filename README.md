@@ -135,7 +135,10 @@ Open:
   gives them a typical view only.
 - Revision 2 is not signed off: release 1.2's run is still to come. Its
   base is the head's top, whose ECO stage may swap held repeaters and has
-  had no release run.
+  had no release run (make-signoff-4, on its second build, passed).
+- The four-state simulation of revision 2's routed netlist fails at the
+  first register write after power-up (see Weaknesses); it stays outside
+  `make signoff`.
 - The weaknesses below, which the checks pass but which we list.
 
 ## Build and test
