@@ -52,8 +52,8 @@ set cell_area [expr {$cell_area + $tie_loads * [um [$tie_master getWidth]] * [um
 
 set column_height [expr {[llength $macros] * ($macro_height + 2 * $macro_halo)}]
 set core_estimate [expr {($cell_area + $macro_area) / $target_utilization}]
-set pitches [expr {max(ceil($column_height / $landing_pitch), round(sqrt($core_estimate * $aspect_ratio) / $landing_pitch))}]
-set die_height [expr {$pitches * $landing_pitch}]
+set pitches [expr {max(ceil($column_height / $height_pitch), round(sqrt($core_estimate * $aspect_ratio) / $height_pitch))}]
+set die_height [expr {$pitches * $height_pitch}]
 set core_height [expr {$die_height - 2 * $row_height}]
 for {set quanta 1} {1} {incr quanta} {
   set core_width [expr {$width_offset + $quanta * $width_quantum}]

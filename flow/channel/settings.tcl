@@ -1,7 +1,7 @@
 # FLOORPLAN
 set target_utilization 0.52      ;# cells, taps and macros over the core
 set aspect_ratio 1.625           ;# height over width, about 80 x 130 um
-set landing_pitch 21.6           ;# supply landings of the top's via stacks, and the height quantum
+set height_pitch 21.6            ;# the height quantum, two landing pitches
 set width_quantum 0.432          ;# a whole number of sites (0.054) and of M5 tracks (0.048)
 set width_offset 0.216           ;# keeps the M5 tracks on grid in a mirrored copy
 set macro_halo 1.08              ;# keep-out around each register file, four M4 tracks over a row grid
@@ -20,6 +20,7 @@ set east_pin_pitch 0.768         ;# sixteen M4 tracks, an input and an output bi
 set strap_pitch 2.7              ;# VDD and VSS straps alternate at this pitch, a VDD strap on the centre line
 set strap_width 0.408
 set strap_clearance 0.1          ;# between a strap and a signal pin
+set landing_pitch 10.8           ;# supply landings of the top's via stacks along each strap
 set landing_length 1.0
 
 # PLACEMENT

@@ -1,7 +1,7 @@
 # FLOORPLAN
 set aspect_ratio 1.25            ;# die width over height, long edge south
 set channel_limit 12.0           ;# between partitions
-set landing_pitch 21.6           ;# partition supply landings, so the pitch of the rows' y origins
+set landing_pitch 10.8           ;# partition supply landings and M8 pairs, so the step of the rows' y origins
 set grid_x 0.432                 ;# eight sites and nine M5 tracks
 set grid_y 2.16                  ;# eight rows and 45 M4 tracks
 set core_margin_x 0.864
