@@ -145,3 +145,8 @@ puts "Rule check: $faults faults in [llength $boxes] regions, $ours of them the 
 set file [open $::env(VIOLATION_NETS) w]
 foreach name [dict keys $nets] { puts $file $name }
 close $file
+
+# Each window goes to the file of fault windows, which the next rounds' scratch sessions read
+set file [open $::env(FAULT_WINDOWS) a]
+foreach window $windows { puts $file $window }
+close $file

@@ -20,7 +20,8 @@ step() {
   echo "$(basename "${log%.log}") $(( $(date +%s) - start )) s" | tee -a "$logs/runtime.txt"
 }
 
-rm -f "$dir"/2_route_r*
+rm -f "$dir"/2_route_r* "$dir/2_route_windows.txt"
+export FAULT_WINDOWS=$dir/2_route_windows.txt
 cp "$dir/changed_nets.txt" "$dir/2_route_r1.nets"
 cp "$dir/changed_nets.txt" "$dir/2_route_routed.txt"
 database=$dir/1_edit.odb
