@@ -61,11 +61,23 @@ $(E1)/2_route.odb: $(E1)/stamps/2_route | $(E1)/1_edit.odb
 	env $(E1_ENV) ECO_DIR=$(E1) ROUNDS=$(E1_ROUTE_ROUNDS) NEIGHBOUR_ROUND=$(E1_NEIGHBOUR_ROUND) OPENROAD="$(OPENROAD)" \
 	  flow/eco/route_rounds.sh
 
-# NETLIST AND PARASITICS
-$(eval $(call stamp_rule,$(E1)/stamps/9_final,$(E1)/stamps/2_route flow/eco/eco1_final.tcl $(E1_COMMON)))
+# VT SWAPS
+# The base top's ECO stage on the routed ECO database, with the patched constraints. A swap moves no cell and
+# routes nothing again, so the frozen table counts it as a resized cell.
+$(eval $(call stamp_rule,$(E1)/stamps/3_eco,$(E1)/stamps/2_route $(E1)/stamps/sdc flow/top/eco.tcl \
+  flow/common/vt_swap.tcl flow/common/apply_swaps.tcl $(TOP_LAYOUT) $(E1_COMMON)))
 
-$(E1)/9_final.odb $(E1)/9_final.def $(E1)/9_final.v $(E1)/9_final.spef &: $(E1)/stamps/9_final | $(E1)/2_route.odb
-	$(call run_stage,$(E1)/logs/9_final.log,env $(E1_ENV) INPUT_DB=$(E1)/2_route.odb OUTPUT_DB=$(E1)/9_final.odb \
+$(E1)/3_eco.odb: $(E1)/stamps/3_eco | $(E1)/2_route.odb $(E1_FUNC_SDC)
+	$(call run_stage,$(E1)/logs/3_eco.log,env $(E1_ENV) SDC_FILE=$(E1_FUNC_SDC) INPUT_DB=$(E1)/2_route.odb \
+	  OUTPUT_DB=$(E1)/3_eco_extracted.odb SWAP_FILE=$(E1)/3_eco_swaps.tcl $(OPENROAD) flow/top/eco.tcl)
+	$(call run_stage,$(E1)/logs/3_eco_apply.log,env $(E1_ENV) INPUT_DB=$(E1)/2_route.odb OUTPUT_DB=$@ \
+	  SWAP_FILE=$(E1)/3_eco_swaps.tcl $(OPENROAD) flow/common/apply_swaps.tcl)
+
+# NETLIST AND PARASITICS
+$(eval $(call stamp_rule,$(E1)/stamps/9_final,$(E1)/stamps/3_eco flow/eco/eco1_final.tcl $(E1_COMMON)))
+
+$(E1)/9_final.odb $(E1)/9_final.def $(E1)/9_final.v $(E1)/9_final.spef &: $(E1)/stamps/9_final | $(E1)/3_eco.odb
+	$(call run_stage,$(E1)/logs/9_final.log,env $(E1_ENV) INPUT_DB=$(E1)/3_eco.odb OUTPUT_DB=$(E1)/9_final.odb \
 	  $(OPENROAD) flow/eco/eco1_final.tcl)
 
 # TIMING ON THE EXTRACTED WIRES
