@@ -70,6 +70,8 @@ close $file
 
 set nets {}
 set windows {}
+set obstacles {}
+set own_margin [dbu 0.1]
 set faults 0
 set ours 0
 set index 0
@@ -110,6 +112,15 @@ foreach box $boxes {
     incr ours
     foreach name $fault_nets { dict set nets $name 1 }
     lappend windows $fault_box
+    # On M3, a fault of one routed net with itself gets only its own box, 0.1 um wider, as its obstruction
+    if {[llength [regexp -all -inline {\S+} $sources]] > 1 || [llength $fault_nets] != 1} {
+      lappend obstacles [concat $fault_box pair]
+    } elseif {$layer eq "M3"} {
+      lappend obstacles [list $layer [expr {[dbu $x0] - $own_margin}] [expr {[dbu $y0] - $own_margin}] \
+        [expr {[dbu $x1] + $own_margin}] [expr {[dbu $y1] + $own_margin}] own]
+    } else {
+      lappend obstacles [concat $fault_box own]
+    }
   }
   close $file
 }
@@ -146,7 +157,7 @@ set file [open $::env(VIOLATION_NETS) w]
 foreach name [dict keys $nets] { puts $file $name }
 close $file
 
-# Each window goes to the file of fault windows, which the next rounds' scratch sessions read
+# Each fault's window and kind go to the file of fault windows, which the next rounds' scratch sessions read
 set file [open $::env(FAULT_WINDOWS) a]
-foreach window $windows { puts $file $window }
+foreach obstacle $obstacles { puts $file $obstacle }
 close $file

@@ -77,16 +77,17 @@ puts "Held nets: $held; nets to route: $found"
 # The router here sees no fault where the spliced layout's rule check found one on a routed net, so a round
 # alone routes those nets the same way again: on the top with landings every 10.8 um, a clock leaf net kept a
 # 116-nm M5 stub between two via landings, an end-of-line fault of its own, through the last five of eight
-# rounds. Each window of an earlier round on M4 or above becomes an obstruction on its layer here. M1 to M3
-# stay open for pin access: an M3 window next to a cell left the router 7 faults on M2 there.
+# rounds. Each window of an earlier round on M4 or above becomes an obstruction on its layer here, and on M3
+# the tight box of a net's fault with itself. M3 windows between nets stay open for pin access: one beside a
+# cell, 1 um wide, left the router 7 faults on M2 there.
 set tech [[ord::get_db] getTech]
 set obstructions 0
 if {[file exists $::env(FAULT_WINDOWS)]} {
   set file [open $::env(FAULT_WINDOWS)]
   foreach line [split [string trim [read $file]] \n] {
     if {$line eq ""} continue
-    lassign $line layer x0 y0 x1 y1
-    if {$layer in {M1 M2 M3}} continue
+    lassign $line layer x0 y0 x1 y1 kind
+    if {$layer in {M1 M2} || ($layer eq "M3" && $kind ne "own")} continue
     odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
     incr obstructions
   }
