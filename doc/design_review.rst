@@ -115,10 +115,11 @@ setup, by up to 43.2 ps, behind an unbuffered top wire into a partition.
        strap between the top's landings was counted at neither level,
        about 1.4% mid-span at a 40-um pitch against the partition's 1%.
      - medium
-     - Landing pitch of 21.6 um, with the partition's supply pins drawn
-       only at the landing points (the specification, section Power).
-     - partition and top sign-off power and IR, floorplan check of the
-       landing pitch
+     - Landing pitch of 10.8 um, with the partition's supply pins drawn
+       only at the landing points, and the drop taken at full traffic
+       (the specification, section Power).
+     - partition and top sign-off power and IR over the workload's
+       full-traffic window, floorplan check of the landing pitch
    * - DR-9
      - A 60-ps macro clock lead at SS is about 34 ps at FF, short of
        the macros' 50-ps hold, which holds at every corner.

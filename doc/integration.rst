@@ -344,19 +344,46 @@ The static drop is within 3%, shared as 2% in the top and 1% in each
 partition.
 The bump positions are those of the block GDS and its abstract.
 
+The figures below are at TT and full traffic, over the workload test's
+window in which every channel takes one sample a cycle, with each
+register file at 2 mW (run full-traffic-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power
+     - static drop, VDD / VSS
+     - share
+   * - ``dpd_channel``, each copy
+     - 27.76 mW
+     - 0.349% / 0.937% (6.56 mV)
+     - 1%
+   * - ``dpd_top``, the whole die with each partition at its own run's power
+     - 236.3 mW, 14.2 mW of it in the top's own cells
+     - 1.652% / 1.690% (11.8 mV)
+     - 2%
+
+The power is taken from a simulation without cell delays, so glitch
+power is left out, and the register files' share rests on their scaled
+typical view.
+
 Status
 ------
 
 Release 1.1 (commit 3d4dcf3) is signed off: ``make signoff`` from a
 fresh clone gave SIGNOFF PASS for both levels and passed every own check,
-the port budget check among them (run record release-1.1). Its hand-off,
-with the budgets of release 1.1 in the partition's views and the
-stand-alone hand-off SDC, is the one to integrate.
-Its margins are thin: the top's setup and hold at sign-off are +0.7 ps
-and +1.8 ps, and flat hold inside the top is +1.8 ps at FF.
+the port budget check among them (run record release-1.1), and its
+hand-off is the last released one.
+Its sign-off averaged power and drop over the whole workload run, and at
+full traffic its grid misses both shares of the drop (partition 1.111%,
+top 2.338%, run full-traffic-1), so the figures of section Power feed do
+not hold for it.
 Release 1.0 (commit 8591f91, run record release-1.0) was the one before.
-The head after release 1.1 changes the ECO (Vt swaps on held repeaters)
-and has had no release run.
+The head lands the top's via stacks every 10.8 um and meets both shares
+at full traffic.
+It also swaps held repeaters in the top's ECO stage and Vt-swaps
+revision 2 after its routing, and has had no release run.
 The figures that pass through the register files rest on their
 typical-only view and are estimates, and the south-edge pin order awaits
 the front-end owner's acceptance.

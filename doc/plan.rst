@@ -384,9 +384,9 @@ front-end tile.
 The eight partitions stand in four columns and two rows, with 12-um
 channels between the columns.
 The two rows abut.
-A channel between them would have to be a whole number of 21.6-um landing
-pitches to keep the back row's supply landings on the top's strap grid,
-and 21.6 um is more than the 12 um that the specification allows.
+A channel between them would have to be a whole number of 10.8-um landing
+pitches to keep the back row's supply landings on the top's M8 pairs, and
+the die height was fixed at RTL freeze with none.
 Column c holds channel 2c in the front row, against the south strip,
 and channel 2c+1 in the back row, so each column stands over its own
 channels' pins.
@@ -453,7 +453,7 @@ The frozen outlines follow from its synthesis:
      - 122,939.8 um2
      - four columns at a 98.928-um pitch, rows abutting, a 52.92-um south strip and a 5.616-um west strip, 1.245:1
 
-The partition is six landing pitches high and a whole number of sites and
+The partition is twelve landing pitches high and a whole number of sites and
 M5 tracks wide.
 The channels between columns stay at 11.88 um.
 
@@ -703,7 +703,7 @@ Power
 The partitions use M1 to M5, and their grid ends in M5 straps.
 The top's grid runs on M8 and M9 and is fed from a bump array.
 Via stacks reach down from M8 to the partitions' M5 straps at a landing
-pitch of 21.6 um along each strap, which is 80 rows of 0.27 um.
+pitch of 10.8 um along each strap, which is 40 rows of 0.27 um.
 The top's M8 straps run in supply and ground pairs, one pair over each
 line of landing points.
 
@@ -713,29 +713,41 @@ between landings and everything below them, and the top's run counts
 everything above the landings.
 The 3% static drop is shared as 2% for the top and 1% for a partition.
 
+Power and drop are taken at full traffic, over the window of the
+workload test in which every channel takes one sample a cycle.
+The test loads the pages before that window with the datapath clocks
+gated off, so an average over the whole run would count about 37% of the
+full-rate current.
+At full traffic a partition draws 27.76 mW, 8.06 mW of it in its four
+register files, and the die 236.3 mW at TT (run full-traffic-1).
+
 The landing pitch follows from the partition's share.
 A strap fed at both ends and loaded evenly drops most at mid-span, and
 that drop grows with the square of the span.
+At 21.6 um the partition misses its share at full traffic, and at 10.8 um
+it meets it.
 
-.. list-table::
+.. list-table:: Drop at full traffic (run full-traffic-1)
    :header-rows: 1
 
-   * - span between landings
-     - mid-span drop on the M5 strap
-   * - 40 um
-     - about 1.4% (estimate), more than the partition's 1%
-   * - 20 um
-     - 1.4% / 4, about 0.35%
+   * - landing pitch
+     - partition, VDD / VSS
+     - top, VDD / VSS
    * - 21.6 um (80 rows)
-     - 1.4% x (21.6 / 40)^2, about 0.41%
+     - 0.481% / 1.111% (7.78 mV)
+     - 2.338% (16.4 mV) / 2.177%
+   * - 10.8 um (40 rows)
+     - 0.349% / 0.937% (6.56 mV)
+     - 1.652% / 1.690% (11.8 mV)
 
-The rest of the 1% covers the rails and vias between the straps and the
-cells.
+At both pitches the partition's worst point is on VSS, at the clock
+buffer of a west register file (9.7, 60.2 um).
 The first and last landings of a partition sit half a pitch from its
 south and north edges, where the free end of a strap drops as much as
 mid-span does.
-The partition height is therefore a whole number of landing pitches, so
-the trial 130 um becomes 129.6 um (480 rows, six pitches).
+The partition height is therefore a whole number of landing pitches.
+It was fixed at RTL freeze as a whole number of 21.6 um, which is two
+landing pitches, so the trial 130 um became 129.6 um (480 rows).
 
 Each macro counts 2 mW at full rate in power and IR analysis.
 The kit's macro view states more than that at our clock, so the flow
@@ -1126,11 +1138,14 @@ one that revision 1's sign-off judges:
   the first round).
   The router's rule check then runs around the routed nets on the
   spliced layout, and the nets of each fault that touches a routed net
-  or a new cell are routed again the same way, in rounds (eco1-probe-2,
-  on the head's top: 11 faults after the first round, none after the
-  second, with 3 kept nets taken along as the faults' partners).
-- Timing: extraction, both corners in both modes; a violation is fixed
-  on the new cells only (size, Vt, hold buffer).
+  or a new cell are routed again the same way, in rounds.
+  The router in the scratch copy does not see those faults, so each
+  fault's window on M4 or above, and on M3 the box of a net's fault with
+  itself, is an obstruction there in every later round, and from the
+  third round the kept nets beside a fault go round too.
+- Timing: the Vt swaps of the base top's ECO stage, with the ECO's
+  constraints, on the routed ECO database (no cell moves and no wire
+  changes), then extraction and both corners in both modes.
 - The ``[frozen]`` table of the ECO's sign-off keeps ports, pins, pin
   order, outline and placement, and the clock tree except the new
   flip-flops.

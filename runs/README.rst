@@ -452,3 +452,12 @@ so every figure that passes through them is an estimate.
      - not applicable
      - SIGNOFF PASS on all three configurations; every own check passed
      - ECO: 56 cells added, none moved or removed, 146 nets routed again
+   * - `full-traffic-1 <full-traffic-1.rst>`_
+     - dpd_channel, dpd_top, dpd_top revision 2 (ECO 1)
+     - power and IR over the workload's full-traffic window on b351eb2's layout (landings every 21.6 um); make signoff on the new grid (landings every 10.8 um), the ECO and its checks afterwards in a copy of the build
+     - partition +12.1, top +7.8, ECO +12.7 (sign-off, SS); flat +7.8
+     - 0
+     - partition +2.4, top +3.0, ECO +3.1 (sign-off, FF); flat +3.0
+     - not applicable
+     - drop before 1.111% (partition) and 2.338% (top), after 0.937% and 1.690%; SIGNOFF PASS for dpd_channel and dpd_top, and dpd_top_eco1 after fixes to its routing rounds and a new Vt-swap stage (148 nets routed again); every own check of both revisions passed; every own check of revision 1 passed
+     - partition 5,316.6 um2 of cells, top 2,331.5 um2, hold buffers 3.54% / 7.01%

@@ -11,52 +11,44 @@ The top level `dpd_top` holds eight copies of the hardened partition
 on its own clock, the coefficient write link, the page-swap sequencer, the
 peak monitors with PA mute, and the pipeline stations on the south edge.
 
-<img src="runs/images/release-1.1.png" width="360" alt="dpd_top after routing, release-1.1 run">
+<img src="runs/images/full-traffic-1.png" width="360" alt="dpd_top after routing, full-traffic-1 run">
 
-**Release 1.1 is commit 3d4dcf3, and it is signed off.**
+**Release 1.1 is commit 3d4dcf3, and it is signed off** with power and IR
+drop averaged over the whole workload run.
 `make signoff` in a fresh clone with an empty build folder gave SIGNOFF
 PASS for `dpd_channel` and for `dpd_top`, and every own check passed, the
 port budget check among them (0 of 88 rows over), and `signoff run
 --release` passed on both levels (`runs/release-1.1.rst`).
-Release 1.1 splits the partition port budgets again from measured
-figures and puts them into the partition's timing views, writes a
-hand-off SDC that stands alone, makes the top's placement repeat, clocks
-the partition's page register early, adds hold margin at the partitions'
-pins and keeps the scan chains off M3 in the west strip.
 Release 1.0 (commit 8591f91, `runs/release-1.0.rst`) was the one before.
 
-Revision 2 (ECO 1) is under way and not signed off.
-It mutes each channel's power amplifier while the channel is not running
-as well as while it has tripped, keeps `alarm` on the trips alone, and
-reads `ID` 0x53440002 (`doc/interface.rst`, section PA mute and alarm;
-the specification, section Revisions).
+At full traffic, release 1.1's power grid misses both shares of the drop.
+The workload run carries samples for about 37% of its length, and over
+its full-traffic window a partition draws 27.76 mW rather than 14.13 mW.
+With the top's via stacks landing every 21.6 um along the partition's
+straps, as in release 1.1, the partition then drops 1.111% on VSS against
+its 1% share and the top 2.338% on VDD against its 2% (run full-traffic-1, on
+the layout of commit b351eb2).
+The head lands them every 10.8 um, and every sign-off configuration takes
+power and drop over that window: the partition drops 0.937% and the top
+1.690%, at 27.76 mW and 236.3 mW.
+`make signoff` on the head's layout gave SIGNOFF PASS for `dpd_channel`
+and `dpd_top`, and every own check of revision 1 passed.
+Its ECO stage failed there, and was mended in its routing rounds and by a
+Vt-swap stage after them; in a copy of that build, revision 2 then gave
+SIGNOFF PASS for `dpd_top_eco1`, with its goals met (56 cells added,
+none moved or removed, 148 nets routed again of at most 150), and every
+own check of revision 2 passed (`runs/full-traffic-1.rst`).
+No release run of the head has been made.
+
+Revision 2 (ECO 1) mutes each channel's power amplifier while the channel
+is not running as well as while it has tripped, keeps `alarm` on the trips
+alone, and reads `ID` 0x53440002 (`doc/interface.rst`, section PA mute and
+alarm; the specification, section Revisions).
 Its RTL, model and bench changes are patches in `eco/` that make applies
 to a copy, and `make top-eco1` builds it as a scripted ECO on the base
 top's routed database, with its own sign-off configuration
 (`signoff/dpd_top_eco1.toml`).
-On the head's base top (a second build, `runs/top-rebuild-2.rst`), the
-ECO added 56 cells, moved and removed none, and routed 146 nets again in
-two rounds (`runs/eco1-probe-2.rst`). Its sign-off run passed every check
-but two: `routing` failed only because its pending row was still listed
-(the row is gone since), and `record` wants the row of `runs/signoff.csv`
-that release 1.2's `--record` run writes. Its rules passed, DRC and LVS
-among them, and so did the frozen table, equivalence with the patched
-synthesis and the patched RTL, crossings, slack in both modes (setup
-+5.4 ps, hold +1.8 ps, both on scan inputs as in the base), gate
-simulation (24 of 24), bench and mutants; every own check passed on the
-ECO's top, with the clock tree's figures unchanged.
-A rehearsal of `make signoff` on the same build (`runs/make-signoff-4.rst`,
-not a release run: the build was not made afresh by it) then gave SIGNOFF
-PASS for `dpd_channel`, `dpd_top` (the head's base top, which no release
-run has judged yet) and `dpd_top_eco1`, with the ECO's goals met (56 cells
-added of at most 56, none moved or removed, 146 nets routed again of at
-most 150).
-On release 1.1's top (`runs/eco1-probe-1.rst`) the routing check had
-found 37 corner and end-of-line faults between new and kept wires: in
-the scratch session that routes the changed nets, the kept nets' shapes
-were special boxes that the router read half a width longer at each end
-than they are. The boxes now have a shape type that it reads as drawn.
-No release run of 1.2 has been made.
+Its sign-off passed on the head's layout, outside a release run.
 
 The figures that pass through the register files rest on their
 typical-only view (timing with a 10% derate, power scaled to 2 mW each),
@@ -91,8 +83,8 @@ in `runs/release-1.1-run-1.rst`; release 1.0's figures are in
 | insertion / skew, flat | 590 ps / 100 ps | 479.0 / 99.4 ps at SS, 310.8 / 66.1 ps at FF | release-1.1, `make check-clock-tree` |
 | hold buffers | under 8% of cell area | partition 3.54%, top 6.99% | release-1.1, `make check-cells` |
 | SLVT share | at most 35% | partition 16.74%, top 7.87% | release-1.1, `make check-cells` |
-| static IR drop | 2% top, 1% partition | partition 0.694% (4.86 mV); top 1.24% (8.71 mV), each partition counted with its own run | release-1.1 |
-| power at the workload, TT | | partition 14.13 mW, 5.70 mW of it in the four register files; top 120.60 mW | release-1.1 |
+| static IR drop at full traffic | 2% top, 1% partition | partition 0.349% VDD, 0.937% VSS (6.56 mV); top 1.652% VDD, 1.690% VSS (11.8 mV), each partition counted at its own run's power | full-traffic-1, landings every 10.8 um |
+| power at full traffic, TT | | partition 27.76 mW, 8.06 mW of it in the four register files; top 236.3 mW | full-traffic-1 |
 | partition outline, frozen | 52% utilization | 87.048 x 129.600 um, 51.67% at floorplan, 56.10% routed | release-1.1, `make check-floorplan-final` |
 | die outline, frozen | 1.25:1 | 391.176 x 314.280 um (1.245:1), 76.39% routed | release-1.1 |
 | channels between partitions | at most 12 um | 11.88 um between columns; rows abut | floorplan check on both routed levels |
@@ -133,9 +125,13 @@ Open:
   (unchanged since commit 018663d).
 - The figures through the register files are estimates, since the kit
   gives them a typical view only.
-- Revision 2 is not signed off: release 1.2's run is still to come. Its
-  base is the head's top, whose ECO stage may swap held repeaters and has
-  had no release run (make-signoff-4, on its second build, passed).
+- The head has had no release run: its grid with landings every 10.8 um,
+  power and drop at full traffic, the ECO stage's swaps of held repeaters,
+  and revision 2 with its Vt-swap stage and its routing rounds' fault
+  windows.
+- Release 1.1 misses both shares of the drop at full traffic (1.111% in
+  the partition, 2.338% at the top, full-traffic-1); only the head's
+  grid meets them.
 - The four-state simulation of revision 2's routed netlist fails at the
   first register write after power-up (see Weaknesses); it stays outside
   `make signoff`.
@@ -161,7 +157,7 @@ of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make check-*-bad` | each own check on its bad input, which must fail; `check-htree-bad-eco1`, `check-clock-tree-bad-eco1` and `handoff-check-bad-eco1` on revision 2's files |
 | `signoff run signoff/dpd_top.toml` | sign-off of a level; `--only` for groups, `-D build=DIR` for another build root, `-D channel_report=FILE` for the partition's whole run that the top's decks rely on |
 
-`.ci/run` installs each Debian package that it uses when its command is missing (Verilator and Icarus among them), stops with a message when one of the machine's own builds is missing (`signoff`, OpenROAD, or Yosys with `read_slang`), and calls `make -j 3 ci`, which took 13 minutes on a clean checkout alone (commit "Record top-route-6") and 17 minutes beside layout runs (commit "Revert the 100-ps slew limit ..."). Revision 2's parts (`ci-function-eco1 ci-eco1-early`) took 109 s by themselves on three cores from an empty build folder, beside layout runs: the patched synthesis 38 s, the lock, design and bench groups 98 s, the early check 66 s. The whole of `.ci/run` on a clean clone of commit 84db01f, with an empty home folder, ended with CI PASS after 15 minutes (913 s), and on one of commit cd09c50 after 19 minutes (1,141 s), beside two sign-off runs and the own checks.
+`.ci/run` installs each Debian package that it uses when its command is missing (Verilator and Icarus among them), stops with a message when one of the machine's own builds is missing (`signoff`, OpenROAD, or Yosys with `read_slang`), and calls `make -j 3 ci`, which took 13 minutes on a clean checkout alone (commit "Record top-route-6") and 17 minutes beside layout runs (commit "Revert the 100-ps slew limit ..."). Revision 2's parts (`ci-function-eco1 ci-eco1-early`) took 109 s by themselves on three cores from an empty build folder, beside layout runs: the patched synthesis 38 s, the lock, design and bench groups 98 s, the early check 66 s. The whole of `.ci/run` on a clean clone of commit 84db01f, with an empty home folder, ended with CI PASS after 15 minutes (913 s), and on one of commit cd09c50 after 19 minutes (1,141 s), beside two sign-off runs and the own checks. On a clean clone of commit eced1ca it ended with CI PASS after 13 minutes (760 s), beside the ECO's sign-off and own checks.
 
 ## Weaknesses
 
@@ -308,5 +304,18 @@ What the checks pass but show, or what we found by reasoning:
   a clock edge, so it is weaker for an unknown gate enable than for a
   closed gate, and the top's scan shift runs in two-state Verilator with two
   random start states instead of from all-X.
+- The partition's drop at full traffic, 0.937% on VSS, leaves 0.063% of
+  its 1% share. Its worst point, the clock buffer of a west register file
+  (9.7, 60.2 um), is the same at both landing pitches (1.111% at 21.6 um),
+  so halving the span took off only 1.2 mV there; the cause beside the
+  register files was not traced further.
+- The ECO's routing rounds rely on the spliced layout's rule check, since
+  the router in the scratch copy does not see some faults that its own
+  check finds on the spliced layout. On the head's base top, a clock leaf
+  net kept one such fault (an M5 stub between two via landings) through
+  five rounds until its window became an obstruction. A 1-um window on M3
+  as an obstruction left the router 7 faults on M2 beside a cell, so on M3
+  only a net's fault with itself becomes one, as its own box, and faults
+  between nets on M1 to M3 can only be cleared by the rounds themselves.
 The testbench, the reference model and the specification are in `tb/`,
 `model/` and `doc/`; the runs and their records are in `runs/`.
