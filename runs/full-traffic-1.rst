@@ -120,8 +120,11 @@ Sign-off of the head's layout
    SIGNOFF PASS dpd_top_eco1: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
 
 ``lock`` is not applicable in the scratch work trees, which have no lock
-folder beside them; ``signoff lock`` in the project's checkout compared
-the lock (below).
+folder beside them. ``signoff lock`` in the project's checkout at commit
+b52c189 compared it::
+
+   pass files: 0 of 2 locked files are missing or changed
+   LOCK PASS
 
 .. list-table:: Sign-off figures
    :header-rows: 1
