@@ -1,5 +1,5 @@
 full-traffic-1: power and static IR at full traffic, before and after landings every 10.8 um
-===========================================================================================
+============================================================================================
 
 Every sign-off configuration now takes power, and the IR drop computed
 from it, over the workload test's full-traffic window (``from_ns =
